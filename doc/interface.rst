@@ -438,7 +438,8 @@ Encoder tile ports
 The top sends a subblock only when it holds a credit for that tile, and it holds
 ``ENTRIES`` credits after a tile restart. The tile drives ``sb_credit`` at most
 12 cycles after it samples the subblock's first beat, and its last body beat
-leaves at most 16 cycles after that first beat while ``body_ready`` is high.
+leaves at most 16 cycles after that first beat while ``body_ready`` is high,
+except while the header stall below holds the subblock.
 The tile keeps one running context and one finished-header register for each
 slot. A tile whose finished-header register for that slot is still full when
 the slot's next tile completes holds its last subblock, and credits, until the

@@ -1,0 +1,162 @@
+Bugleweed-FBC design review
+===========================
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it step by step and recomputing its budgets.
+Findings DR-1 to DR-12 come from the first review and R2-1 to R2-5 from a
+second review of the plan. Every fix below is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A lane gets the first 32 quads of tile A, then all of tile B, then the
+       first quad of tile C. Replay from the oldest slot alone stops at
+       subblock 8 of A, B is never sent, C finds no slot and the lane hangs.
+     - critical
+     - The replay switches to the other slot at a subblock boundary when the
+       older slot's next subblock is not complete. The tile keeps one context
+       for each slot.
+     - ``fbc_top_tb +test=orders``, Murphi lane model
+   * - DR-2
+     - A credit loop of 18 cycles with ``ENTRIES`` = 4 moves four subblocks in
+       18 cycles, 28.4 pixels per clock.
+     - critical
+     - The loop is held to 16 cycles, four in the top and at most twelve in the
+       tile. The credit returns at the compactor's last read of the entry.
+     - ``fbc_tile_tb +test=workload`` (12-cycle credit assertion),
+       ``fbc_top_tb +test=workload`` at ``ENTRIES`` = 4 and 5
+   * - DR-3
+     - A subblock that ends mid-beat keeps its entry until later subblocks fill
+       the beat. The loop reaches 21 cycles, and if the source pauses the last
+       words never leave.
+     - major
+     - Every subblock starts on a new beat (see R2-1), so its last beat leaves
+       with its own strobes and never waits for a later subblock.
+     - ``fbc_tile_tb +test=gaps``, ``fbc_tile_tb +test=partial``
+   * - DR-4
+     - The field words with eight Y planes make 13 words in one cycle. A
+       network built for nine words needs a fifth cycle, 25.6 pixels per clock.
+     - major
+     - The compactor takes 14 words a cycle into an accumulator of at least 24
+       words (raised from 22 by R2-5).
+     - ``fbc_tile_tb +test=worstcase``, placed timing of the compactor loop in
+       its run record
+   * - DR-5
+     - Tile A is open with 40 quads when ``pwr_sleep_req`` rises, and the next
+       quad opens tile B. A drain that refuses new tiles never completes A, so
+       ``pwr_sleep_ack`` never rises.
+     - critical
+     - The drain keeps the normal slot rules, and the lanes stop only when every
+       slot is empty and all work is out.
+     - ``fbc_top_tb +test=sleep``, Murphi lane model
+   * - DR-6
+     - The SoC drops ``pwr_sleep_req`` while ``VDD_SW`` is still falling. The
+       sequencer sees ``pwr_good`` high, opens the clamps and unknowns reach the
+       always-on logic. A rail that never comes good hangs without a sign.
+     - major
+     - The acknowledge waits for ``pwr_good`` low, a wake needs a rising edge,
+       a fall while awake closes the clamps and sets ``rail_fault``, and a wake
+       time-out sets ``wake_timeout``.
+     - ``fbc_top_tb +test=sleep`` (four-state: early wake, fall while awake,
+       rail never good)
+   * - DR-7
+     - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
+       ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
+       under running tiles. In ``shift`` a chained ``pwr_off_req`` toggles the
+       rail at 100 MHz.
+     - major
+     - ``pwr_*`` outputs follow the sequencer through synchronizers that
+       ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
+       low. The specification states what each reset alone does.
+     - ``fbc_top_tb +test=resets``, scan shift simulation
+   * - DR-8
+     - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
+       tag word before the first write lands and drops the first presence bit,
+       so the line never fills.
+     - major
+     - A header whose set is in the tag pipeline is stalled or given the
+       pending tag word.
+     - Murphi header-cache model, ``fbc_top_tb +test=hdrcoll``
+   * - DR-9
+     - Top and tile each keep 0.45 ns of a crossing path, 0.90 ns against
+       0.863 ns. Both levels pass alone while flat timing fails by 37 ps. The
+       header path from column 0 runs about 520 um.
+     - major
+     - Into the tile 0.40 + 0.40 ns, out of it 0.35 + 0.45 ns. The header path
+       is registered in each spine segment, and the top's tree reaches each
+       tile clock pin early by the tile's insertion delay.
+     - flat timing script, every mode and corner
+   * - DR-10
+     - Skid entries on every registered stream and a header deserializer per
+       lane bring the top to about 21,000 cells against an estimate of 17,000.
+     - minor
+     - The estimate is raised to 20,000, with one shared header deserializer
+       behind the arbiter.
+     - cell count per unit in the first synthesis run record
+   * - DR-11
+     - The fake SRAM Liberty charges about 6 mW for a regfile at speed, and
+       sign-off adds the 3 mW estimate to it. Staging comes to 97 mW instead of
+       48 mW.
+     - major
+     - Flow and sign-off read a run-time copy of each SRAM Liberty with its
+       internal power removed, and drop figures are marked as estimates.
+     - top power report with each SRAM at 3, 4 or 1 mW, IR run at both levels
+   * - DR-12
+     - A tile that ends in a 7-word partial beat completes it with beat 62, and
+       the next incompressible tile's beat 0 follows at once, so a one-beat
+       backlog persists.
+     - minor
+     - A one-beat output buffer follows the compactor, inside the 16-cycle
+       transit budget.
+     - ``fbc_tile_tb +test=partial``
+   * - R2-1
+     - Two tiles are interleaved, each with a first subblock of 31 words and
+       raw subblocks after it. With words packed across subblocks, each raw
+       subblock touches five beats, which four cycles cannot carry.
+     - major
+     - Every subblock starts on a new body beat, and sizes for offsets count
+       whole beats. A subblock then takes at most four beats.
+     - ``fbc_tile_tb +test=slots``
+   * - R2-2
+     - A tile is drawn again while its slot is still being replayed. Its new
+       quads join the old slot and overwrite staged quads that have not been
+       sent.
+     - critical
+     - A slot stops matching once all 64 of its quads are present. A later quad
+       with the same coordinates opens the other slot or waits, and the older
+       slot is replayed first.
+     - ``fbc_top_tb +test=orders``, Murphi lane model
+   * - R2-3
+     - Two headers of one tile finish four cycles apart, one from each slot.
+       A single header register loses one of them or stalls the tile while the
+       other waits for a grant.
+     - major
+     - Each slot has a finished-header register separate from its running
+       context. Completion stalls only when that slot's previous header has
+       not been sent.
+     - ``fbc_tile_tb +test=slots``, ``fbc_top_tb +test=hdrcoll``
+   * - R2-4
+     - ``rst_core_n`` is pulsed alone with the rail up. A sequencer that waits
+       for a rising edge of ``pwr_good`` never restarts the tiles, and one that
+       resets with ``pwr_off_req`` high cuts the rail.
+     - critical
+     - The sequencer resets to a clamped restart state with ``pwr_off_req``
+       low. It accepts ``pwr_good`` held high for the settle time without an
+       edge, and if ``pwr_good`` falls it stays clamped and starts again.
+     - ``fbc_top_tb +test=resets``
+   * - R2-5
+     - A subblock of 10 words, one with constant Y and every plane of Co, Cg
+       and A, and one of opaque colour noise. With packing across subblocks
+       the accumulator must hold 24 words, not 22.
+     - critical
+     - The accumulator is built and timed for 24 words. With beat alignment the
+       same sequence reaches 23, and it stays a directed test.
+     - ``fbc_tile_tb +test=case5``, placed timing of the compactor loop in its
+       run record
