@@ -26,7 +26,7 @@ depends on ready, and a payload is held until it is taken.
    * - ``rst_core_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion, synchronized release
+     - core reset, active low, synchronized in the top on both edges
    * - ``clk_reg``
      - in
      - 1
@@ -129,8 +129,9 @@ Subblock ``s = {quad_y[2:1], quad_x[2:1]}`` holds quads
 
 Each lane has two slots. A quad joins the open slot whose tile index it
 matches, unless that slot already holds all 64 of its quads. It otherwise opens
-a free slot. While both slots are in use and it matches neither, ``quadL_ready``
-stays low until a slot is released. A slot is released in the cycle after its
+a free slot. While both slots are in use and it matches neither, it waits in
+the lane's port register and ``quadL_ready`` falls once that register and its
+skid entry are full. It joins a slot when one is released. A slot is released in the cycle after its
 sixteenth subblock is read from staging. You may interleave the quads of two
 tiles in any order. You may draw the same tile again at once: its quads open the
 other slot, or wait for one.
@@ -227,8 +228,10 @@ A header whose place in a resident line is already filled overwrites it. Headers
 are inserted one at a time, in the order that they are granted by the tile
 arbiter. Two headers of one line, or of one set, that finish in the same cycle
 in two tiles are both inserted, in either order. A write-back and a new header
-for the same line never mix: the header that completed or evicted the line is
-in that write-back, and a later one opens the line again.
+for the same line never mix. The header that completed a line is in that
+line's write-back, and a later header of the line opens it again. A header that
+evicts a line is not in the old line's write-back: it opens its own line once
+the old one has been read out.
 
 A flush writes back every valid line and leaves the cache empty. Headers that
 arrive during a flush either join a line before it is written back or are held
