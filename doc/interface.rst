@@ -447,3 +447,14 @@ The tile keeps one running context and one finished-header register for each
 slot. A tile whose finished-header register for that slot is still full when
 the slot's next tile completes holds its last subblock, and credits, until the
 header has been sent.
+
+A header leaves on a grant. ``hdr_gnt`` is high for one cycle. The tile drives
+the first of the four beats in the second cycle after the one in which
+``hdr_gnt`` is high at its pin, and the other three in the cycles after it.
+``hdr_req`` may still be high in the cycle after the grant, and a grant that
+arrives while beats are being sent is ignored. The top's arbiter therefore
+grants the same tile again only after it has received that tile's fourth beat.
+
+``body_ready`` loads the tile's body output register and its one-beat skid
+entry. It reaches no other logic, so the tile's path from that pin is as short
+as that of a registered input.
