@@ -3,7 +3,7 @@
 package fbc_pkg;
 
   // subblock buffer entries in each tile, 4 to 7
-  parameter int ENTRIES = 5;
+  parameter int ENTRIES = 4;
 
   // lanes and tiles
   parameter int LANES = 8;
