@@ -458,3 +458,9 @@ grants the same tile again only after it has received that tile's fourth beat.
 ``body_ready`` loads the tile's body output register and its one-beat skid
 entry. It reaches no other logic, so the tile's path from that pin is as short
 as that of a registered input.
+
+When both finished-header registers are full, the header of the tile that
+completed first leaves first, so that a tile drawn twice in succession leaves
+the newer header in the cache. A tile's header is finished when its subblock 15
+starts compaction, so the order between the header on ``hdr_*`` and the last
+body beats of that tile is free.
