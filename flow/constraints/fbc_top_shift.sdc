@@ -1,0 +1,81 @@
+# Bugleweed-FBC top, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# Shift clocks, 100 MHz, each from its own port
+create_clock -name core_clk -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name reg_clk -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 25 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry 10%
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeram7_64x21}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Hold scan_en high, so that every flop takes SI
+set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high, so that the clamps pass the tile chains and pwr_off_req stays low
+set_case_analysis 1 [get_ports test_mode]
+
+# Drive and load at the block edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every port at 40% of the shift period, against its own clock
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[20]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] pwr_sleep_ack pwr_off_req scan_out[20]}]
+set core_inputs [get_ports {quad*_valid quad*_data[*] quad*_pos[*] body*_ready hdr_ready scan_en test_mode}]
+set core_outputs [get_ports {quad*_ready body*_valid body*_data[*] body*_addr[*] body*_strobe[*] body*_last
+  hdr_valid hdr_data[*] hdr_addr[*] hdr_strobe hdr_last}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$reg_outside -max 4000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 4000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# The resets and pwr_sleep_req and pwr_good enter two-flop synchronizers at any time. Time
+# them from the capturing clock's edge and bound their wire to one core period.
+set_input_delay 0 -clock core_clk [get_ports {rst_core_n pwr_sleep_req pwr_good}]
+set_input_delay 0 -clock reg_clk [get_ports rst_reg_n]
+set async_inputs [get_ports {rst_core_n rst_reg_n pwr_sleep_req pwr_good}]
+set_max_delay 888 -ignore_clock_latency -from $async_inputs
+# Hold is meaningless on an asynchronous input
+set_false_path -hold -from $async_inputs
+
+# The register port's request and held access cross into the core domain.
+# Bound them to one core period, as in the functional mode.
+set reg_to_core [get_cells {u_reg_cdc.cross_request* u_reg_cdc.hold_write* u_reg_cdc.hold_address*}]
+set_max_delay 888 -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
+# Hold between the asynchronous clocks has no meaning
+set_false_path -hold -from $reg_to_core -to [get_clocks core_clk]
+
+# The acknowledge and held read data cross back. Bound them to one core period.
+set core_to_reg [get_cells {u_reg_cdc.cross_acknowledge* u_reg_cdc.hold_read_data*}]
+set_max_delay 888 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
+# Hold between the asynchronous clocks has no meaning
+set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
+
+# The sequencer's acknowledge and rail request reach the register clock's synchronizers.
+# Bound them to one core period.
+set handshake_sync [get_cells {u_ack_sync.stage1* u_off_sync.stage1*}]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to $handshake_sync
+# Hold between the asynchronous clocks has no meaning
+set_false_path -hold -from [get_clocks core_clk] -to $handshake_sync

@@ -1,0 +1,70 @@
+# Always-on top: tile views, synthesis, floorplan, power grid, pins, bumps and placement
+
+top_settings := flow/top/settings.tcl
+top_env := SETTINGS=$(top_settings) OUT_DIR=build/fbc_top
+top_logs := build/fbc_top/logs
+top_rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fbc_top.json)
+top_own := $(filter-out %.txt %.csv %.toml,$(wildcard flow/top/*)) $(wildcard flow/constraints/fbc_top_*.sdc)
+tile_views := build/fbc_tile/views
+FBC_TOP_EARLY ?= build/fbc_top/1_synth.v
+
+.PHONY: fbc_tile-views fbc_top-synth fbc_top-floorplan fbc_top-pdn fbc_top-pins fbc_top-place \
+  fbc_top-early fbc_top-function
+fbc_tile-views: $(tile_views)/fbc_tile.lef
+fbc_top-synth: build/fbc_top/1_synth.v
+fbc_top-floorplan: build/fbc_top/2_2_scan.odb
+fbc_top-pdn: build/fbc_top/2_3_pdn.odb
+fbc_top-pins: build/fbc_top/2_4_pins.odb
+fbc_top-place: build/fbc_top/3_place.odb build/fbc_top/3_place.png
+
+# Tile abstract and timing views, one corner a session
+build/fbc_tile/views.stamp: build/fbc_tile/3_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/top/tile_views.tcl flow/kit.tcl flow/constraints/fbc_tile_func.sdc
+
+$(tile_views)/fbc_tile.lef: build/fbc_tile/views.stamp
+	@mkdir -p $(tile_views) $(top_logs)
+	CORNER=SS OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_SS.log
+	CORNER=TT OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_TT.log
+	CORNER=FF OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_FF.log
+
+# Synthesis with the tile and the SRAMs as black boxes from their Liberty
+build/fbc_top/synth.stamp: $(tile_views)/fbc_tile.lef build/kit/fakeregfile_128x64.lib FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/synth.tcl flow/top/synth.tcl flow/kit.tcl flow/unit_cells.py $(top_settings) \
+	  designs/fbc_top.json $(top_rtl) $(tile_views)/fbc_tile_SS.lib
+
+build/fbc_top/1_synth.v: build/fbc_top/synth.stamp
+	@mkdir -p $(top_logs)
+	$(top_env) RTL_FILES="$(filter-out rtl/fbc_tile.sv,$(top_rtl))" $(YOSYS) -l $(top_logs)/1_synth.log -c flow/top/synth.tcl
+	$(PYTHON) flow/unit_cells.py build/fbc_top/1_synth_hier.json fbc_top | tee build/fbc_top/cells_per_unit.txt
+
+# Floorplan and scan flops, power grid, then pins between the straps
+build/fbc_top/floorplan.stamp: build/fbc_top/1_synth.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/scan_swap.py flow/kit.tcl flow/load.tcl $(top_own)
+
+build/fbc_top/2_2_scan.odb: build/fbc_top/floorplan.stamp
+	$(top_env) $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(top_logs)/2_1_floorplan.log
+	$(top_env) $(OPENROAD_PYTHON) flow/scan_swap.py 2>&1 | tee $(top_logs)/2_2_scan.log
+
+build/fbc_top/2_3_pdn.odb: build/fbc_top/2_2_scan.odb
+	$(top_env) $(OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(top_logs)/2_3_pdn.log
+
+build/fbc_top/2_4_pins.odb: build/fbc_top/2_3_pdn.odb
+	$(OPENROAD_PYTHON) flow/top/pins.py $< $@ flow/top/south_pin_order.txt 2>&1 | tee $(top_logs)/2_4_pins.log
+	$(top_env) $(OPENROAD_PYTHON) flow/top/bumps.py $< flow/top/bumps.csv flow/top/power_sources.toml 2>&1 \
+	  | tee $(top_logs)/2_5_bumps.log
+
+# Placement: global, scan chains by clock domain, repair and detailed placement
+build/fbc_top/3_place.odb: build/fbc_top/2_4_pins.odb
+	$(top_env) $(OPENROAD) flow/top/global_place.tcl 2>&1 | tee $(top_logs)/3_1_global.log
+	$(top_env) $(OPENROAD_PYTHON) flow/top/scan_stitch.py 2>&1 | tee $(top_logs)/3_2_scan.log
+	$(top_env) $(OPENROAD) flow/top/detail_place.tcl 2>&1 | tee $(top_logs)/3_3_detail.log
+
+build/fbc_top/3_place.png: build/fbc_top/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(top_env) openroad -no_init -gui -exit flow/top/image.tcl 2>&1 | tee $(top_logs)/3_4_image.log
+
+# Sign-off on sources, and on the synthesized or placed top
+fbc_top-function:
+	$(SIGNOFF) run signoff/fbc_top.toml --only lock,design,bench$(MUTANTS) --out build/ci/fbc_top_function
+
+fbc_top-early: $(FBC_TOP_EARLY)
+	$(SIGNOFF) run signoff/fbc_top.toml --early $< --out build/ci/fbc_top_early
