@@ -1,0 +1,125 @@
+# Bugleweed-FBC
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+YOSYS := YOSYS_MAX_THREADS=4 yosys -q
+OPENROAD := openroad -no_init -exit -threads 4
+OPENROAD_PYTHON := openroad -no_init -python -exit -threads 4
+SIGNOFF ?= signoff
+
+# Add ",mutants" to a level's landing run once its bench passes
+MUTANTS ?=
+fbc_tile_mutants ?= ,mutants
+
+all: fbc_tile-place
+
+FORCE:
+.PHONY: FORCE all kit ci
+
+# SRAM Liberty without internal power, read by the flow and sign-off
+kit: build/kit/fakeregfile_128x64.lib
+
+build/kit/kit.stamp: FORCE
+	@$(PYTHON) flow/stamp.py $@ scripts/sram_liberty.py
+
+build/kit/fakeregfile_128x64.lib: build/kit/kit.stamp
+	$(PYTHON) scripts/sram_liberty.py build/kit
+
+# Stages of one level: name, settings, design file
+define level
+$(1)_rtl := $$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(3))
+$(1)_pins := $$(shell sed -n 's/^set pin_script //p' $(2))
+$(1)_own := $$(filter-out %.txt,$$(wildcard $$(dir $(2))*)) $$(wildcard flow/constraints/$(1)_*.sdc)
+$(1)_env := SETTINGS=$(2) OUT_DIR=build/$(1)
+$(1)_early ?= build/$(1)/3_place.odb
+$(1)_mutants ?= $(MUTANTS)
+$(1)_logs := build/$(1)/logs
+
+build/$(1)/synth.stamp: FORCE
+	@$(PYTHON) flow/stamp.py $$@ flow/synth.tcl flow/kit.tcl flow/unit_cells.py $(2) $(3) $$($(1)_rtl)
+
+build/$(1)/1_synth.v: build/$(1)/synth.stamp
+	@mkdir -p $$($(1)_logs)
+	$$($(1)_env) RTL_FILES="$$($(1)_rtl)" $(YOSYS) -l $$($(1)_logs)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/unit_cells.py build/$(1)/1_synth_hier.json $(1) | tee build/$(1)/cells_per_unit.txt
+
+build/$(1)/floorplan.stamp: build/$(1)/1_synth.v FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/floorplan.tcl flow/scan_swap.py flow/kit.tcl $$($(1)_own)
+
+build/$(1)/2_3_pins.odb: build/$(1)/floorplan.stamp
+	@mkdir -p $$($(1)_logs)
+	$$($(1)_env) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $$($(1)_logs)/2_1_floorplan.log
+	$$($(1)_env) $(OPENROAD_PYTHON) flow/scan_swap.py 2>&1 | tee $$($(1)_logs)/2_2_scan.log
+	$$($(1)_env) $(OPENROAD_PYTHON) $$($(1)_pins) 2>&1 | tee $$($(1)_logs)/2_3_pins.log
+
+build/$(1)/pdn.stamp: build/$(1)/2_3_pins.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/pdn.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
+
+build/$(1)/2_4_pdn.odb: build/$(1)/pdn.stamp
+	$$($(1)_env) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $$($(1)_logs)/2_4_pdn.log
+
+build/$(1)/place.stamp: build/$(1)/2_4_pdn.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/global_place.tcl flow/scan_stitch.py flow/detail_place.tcl \
+	  flow/load.tcl flow/kit.tcl $$($(1)_own)
+
+build/$(1)/3_place.odb: build/$(1)/place.stamp
+	$$($(1)_env) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $$($(1)_logs)/3_1_global.log
+	$$($(1)_env) $(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $$($(1)_logs)/3_2_scan.log
+	$$($(1)_env) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $$($(1)_logs)/3_3_detail.log
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-slvt $(1)-early $(1)-function
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_3_pins.odb
+$(1)-pdn: build/$(1)/2_4_pdn.odb
+$(1)-place: build/$(1)/3_place.odb
+
+# Floorplan and scan targets, and the SLVT share
+$(1)-check: build/$(1)/3_place.odb
+	$$($(1)_env) $(OPENROAD_PYTHON) scripts/check_floorplan.py $$< signoff/$(1).limits.toml
+
+$(1)-slvt: build/$(1)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $$<
+
+# Sign-off on sources, and on the placed or synthesized level
+$(1)-function:
+	$(SIGNOFF) run signoff/$(1).toml -j 4 --only lock,design,bench$$($(1)_mutants) --out build/ci/$(1)_function
+
+$(1)-early: $$($(1)_early)
+	$(SIGNOFF) run signoff/$(1).toml -j 4 --early $$< --out build/ci/$(1)_early
+endef
+
+$(eval $(call level,fbc_tile,flow/tile/settings.tcl,designs/fbc_tile.json))
+
+# The top's own stages and settings
+-include flow/top.mk
+
+# Landing checks, counted step by step
+CI_STEPS ?= model-test fbc_tile-function fbc_top-function \
+  fbc_tile-synth fbc_tile-floorplan fbc_tile-pdn fbc_tile-place \
+  fbc_tile-check fbc_tile-slvt fbc_tile-early fbc_top-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model: unit tests in CI, Murphi models outside it
+.PHONY: model model-test
+model-test:
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+model:
+	bash model/run_murphi.sh
