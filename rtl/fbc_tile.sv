@@ -57,6 +57,8 @@ module fbc_tile
   logic [5:0]         read_size;
   logic [28:0]        read_meta;
   logic               start;
+  logic               reset_q_n;
+  logic               port_reset_n;
   logic               hold;
   logic [5:0]         offset;
   logic               final_subblock;
@@ -73,6 +75,18 @@ module fbc_tile
   logic [1:0]         header_full;
   logic [1:0]         header_sent;
   logic [127:0]       header [2];
+
+  // register the reset port for the units behind the port registers
+  // The output valid, credit and idle flops are reset by either copy, so that no
+  // port shows a transfer while rst_n is low or while the units behind are
+  // still in reset. The input valid keeps the raw reset, so that a beat in the
+  // first cycle after release is taken; the units behind it leave reset on
+  // that same edge.
+  always_ff @(posedge clk) begin
+    reset_q_n <= rst_n;
+  end
+
+  assign port_reset_n = rst_n & reset_q_n;
 
   // register the input ports
   always_ff @(posedge clk) begin
@@ -139,7 +153,7 @@ module fbc_tile
 
   fbc_offsets u_offsets (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q_n),
     .start          (start),
     .meta           (read_meta),
     .size           (read_size),
@@ -153,7 +167,7 @@ module fbc_tile
 
   fbc_compact u_compact (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_q_n),
     .advance         (advance),
     .read_valid      (read_valid),
     .read_channel    (read_channel),
@@ -175,7 +189,8 @@ module fbc_tile
 
   fbc_tile_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_q_n),
+    .port_rst_n      (port_reset_n),
     .sb_valid        (sb_valid),
     .in_valid        (in_valid),
     .in_beat         (in_beat),

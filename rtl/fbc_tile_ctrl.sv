@@ -5,6 +5,7 @@ module fbc_tile_ctrl
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               sb_valid,
   input  logic               in_valid,
   input  logic [1:0]         in_beat,
@@ -154,7 +155,7 @@ module fbc_tile_ctrl
 
   // return a credit at the last read of an entry
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       sb_credit <= 1'b0;
     end else begin
       sb_credit <= finishing;
@@ -171,7 +172,7 @@ module fbc_tile_ctrl
   // keep an inverted copy of the port valid for the internal fanout, so that the
   // port flop drives only its pin and synthesis does not merge the two
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       body_valid <= 1'b0;
       body_empty <= 1'b1;
       skid_valid <= 1'b0;
@@ -201,7 +202,7 @@ module fbc_tile_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       body_strobe <= 8'd0;
       body_last <= 1'b0;
     end else if (load) begin
@@ -229,7 +230,7 @@ module fbc_tile_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       grant <= 1'b0;
       sending <= 1'b0;
       send_beat <= 2'd0;
@@ -270,7 +271,7 @@ module fbc_tile_ctrl
   // raise idle once nothing is held. sb_valid is read at the port so that idle is
   // already low while the first beat sits in the input register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       idle <= 1'b1;
     end else begin
       idle <= !sb_valid && !in_valid && busy == '0 && !compact_busy && body_empty && !skid_valid
