@@ -1,0 +1,1692 @@
+// Top-level testbench
+
+`timescale 1ns / 1ps
+
+module fbc_top_tb;
+
+  import fbc_pkg::*;
+  import fbc_ref_pkg::*;
+
+  localparam int DRAWS = 1024;
+  localparam int QUEUE = 8192;
+  localparam int ACTIVE = 8;
+  localparam int PENDING = 96;
+  localparam int BODY_BEATS = 16384;
+  localparam int REG_TIMEOUT = 600;
+  localparam int OPEN_SLACK = 32;
+  localparam logic [31:0] ID_VALUE = 32'h46424331;
+
+  // register indices
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_SETTLE = 8'h03;
+  localparam logic [7:0] REG_RESET_HOLD = 8'h04;
+  localparam logic [7:0] REG_STAGGER = 8'h05;
+  localparam logic [7:0] REG_WAKE_TIMEOUT = 8'h06;
+  localparam logic [7:0] REG_HEADERS = 8'h07;
+  localparam logic [7:0] REG_LINES = 8'h08;
+
+  // clocks: the core from the run's period, the register clock at 4 ns on an odd phase
+  real period_ns = 0.888;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.0 clk_reg = ~clk_reg;
+  end
+
+  // top ports
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic quad_valid [LANES];
+  logic quad_ready [LANES];
+  logic [BEAT_W-1:0] quad_data [LANES];
+  logic [POS_W-1:0] quad_pos [LANES];
+  logic body_valid [LANES];
+  logic body_ready [LANES];
+  logic [BEAT_W-1:0] body_data [LANES];
+  logic [BODY_ADDR_W-1:0] body_addr [LANES];
+  logic [WORDS_PER_BEAT-1:0] body_strobe [LANES];
+  logic body_last [LANES];
+  logic hdr_valid;
+  logic hdr_ready = 1'b0;
+  logic [HDR_W-1:0] hdr_data;
+  logic [HDR_ADDR_W-1:0] hdr_addr;
+  logic hdr_strobe;
+  logic hdr_last;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [REG_ADDR_W-1:0] reg_addr = '0;
+  logic [REG_DATA_W-1:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [REG_DATA_W-1:0] reg_rdata;
+  logic pwr_sleep_req = 1'b0;
+  logic pwr_good = 1'b1;
+  logic pwr_sleep_ack;
+  logic pwr_off_req;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_W-1:0] scan_in = '0;
+  logic [SCAN_W-1:0] scan_out;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      quad_valid[lane] = 1'b0;
+      quad_data[lane] = '0;
+      quad_pos[lane] = '0;
+      body_ready[lane] = 1'b0;
+    end
+  end
+
+`define FBC_LANE_PORTS(L) \
+    .quad``L``_valid  (quad_valid[L]), \
+    .quad``L``_ready  (quad_ready[L]), \
+    .quad``L``_data   (quad_data[L]), \
+    .quad``L``_pos    (quad_pos[L]), \
+    .body``L``_valid  (body_valid[L]), \
+    .body``L``_ready  (body_ready[L]), \
+    .body``L``_data   (body_data[L]), \
+    .body``L``_addr   (body_addr[L]), \
+    .body``L``_strobe (body_strobe[L]), \
+    .body``L``_last   (body_last[L]),
+
+  fbc_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    `FBC_LANE_PORTS(0)
+    `FBC_LANE_PORTS(1)
+    `FBC_LANE_PORTS(2)
+    `FBC_LANE_PORTS(3)
+    `FBC_LANE_PORTS(4)
+    `FBC_LANE_PORTS(5)
+    `FBC_LANE_PORTS(6)
+    `FBC_LANE_PORTS(7)
+    .hdr_valid     (hdr_valid),
+    .hdr_ready     (hdr_ready),
+    .hdr_data      (hdr_data),
+    .hdr_addr      (hdr_addr),
+    .hdr_strobe    (hdr_strobe),
+    .hdr_last      (hdr_last),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .pwr_sleep_req (pwr_sleep_req),
+    .pwr_good      (pwr_good),
+    .pwr_sleep_ack (pwr_sleep_ack),
+    .pwr_off_req   (pwr_off_req),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+`undef FBC_LANE_PORTS
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  int max_errors = 8;
+  int errors = 0;
+
+  // tile draws: one tile as sent once on one lane
+  logic [TILE_INDEX_W-1:0] draw_tile [DRAWS];
+  int draw_lane [DRAWS];
+  logic [64*BEAT_W-1:0] draw_quads [DRAWS];
+  logic [63:0] draw_present [DRAWS];
+  int draw_received [DRAWS];
+  int draw_size [DRAWS][16];
+  logic [511:0] draw_words [DRAWS][16];
+  int draw_next_sub [DRAWS];
+  int draw_next_beat [DRAWS];
+  int draw_offset [DRAWS];
+  bit draw_lost [DRAWS];
+  family_t draw_family [DRAWS];
+  bit draw_made [DRAWS];
+  int draw_count = 0;
+
+  // quad sources: draw and raster quad of each queued quad
+  int queue_draw [LANES][QUEUE];
+  int queue_quad [LANES][QUEUE];
+  int queue_head [LANES];
+  int queue_tail [LANES];
+  int valid_percent [LANES];
+  int ready_percent [LANES];
+  int hdr_ready_percent = 100;
+  bit lane_hold_ready [LANES];
+
+  // body scoreboard: draws started on each lane, oldest first
+  int active_draw [LANES][ACTIVE];
+  int active_count [LANES];
+  int lane_mid [LANES];
+  int accepted [LANES];
+  int beats_taken [LANES];
+  int stall_cycles [LANES];
+
+  // header scoreboard: headers of complete draws not yet written back
+  bit pending_valid [PENDING];
+  logic [TILE_INDEX_W-1:0] pending_tile [PENDING];
+  logic [HDR_W-1:0] pending_header [PENDING];
+  int pending_order [PENDING];
+  int headers_made = 0;
+  int lines_seen = 0;
+  int writeback_beat = 0;
+  logic [HDR_LINE_W-1:0] writeback_line = '0;
+  logic [3:0] writeback_strobes = '0;
+  bit flush_window = 1'b0;
+
+  // stream stability
+  bit body_was_waiting [LANES];
+  logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] body_was_payload [LANES];
+  bit hdr_was_waiting = 1'b0;
+  logic [HDR_W + HDR_ADDR_W + 1:0] hdr_was_payload = '0;
+
+  // core-domain state seen by the checks
+  int core_cycle = 0;
+  int core_reset_edges = 0;
+  bit lanes_closed = 1'b1;
+  bit core_was_in_reset = 1'b1;
+  int release_cycle = 0;
+  bit drop_lost_beats = 1'b0;
+
+  // register-domain state seen by the checks
+  int reg_reset_edges = 0;
+  int core_reset_reg_edges = 0;
+  bit good_low_seen = 1'b0;
+  bit power_checks = 1'b0;
+  bit freeze_power = 1'b0;
+  bit hold_sleep_ack = 1'b0;
+  logic frozen_off_req = 1'b0;
+  logic frozen_sleep_ack = 1'b0;
+  logic last_ack = 1'b0;
+  logic [REG_DATA_W-1:0] last_rdata = '0;
+  logic last_sleep_ack = 1'b0;
+  logic last_off_req = 1'b0;
+
+  // power sequencing settings, mirrored from the registers
+  int settle_cycles = 256;
+  int hold_cycles = 16;
+  int stagger_cycles = 32;
+
+  // report a failure and stop after a few
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL core cycle %0d (%0t): %s", core_cycle, $realtime, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // stop at once when a run cannot go on
+  task automatic abort(input string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // draws and quad orders
+
+  // new draw of a tile, subblocks from a family; the pixels are made when first needed
+  function automatic int new_draw(input int lane, input logic [TILE_INDEX_W-1:0] tile, input family_t family);
+    int draw;
+    if (draw_count >= DRAWS) begin
+      $display("BENCH FAIL: bench draw table full");
+      $finish;
+    end
+    draw = draw_count;
+    draw_count++;
+    draw_tile[draw] = tile;
+    draw_lane[draw] = lane;
+    draw_family[draw] = family;
+    draw_made[draw] = 1'b0;
+    draw_present[draw] = '0;
+    draw_received[draw] = 0;
+    draw_next_sub[draw] = 0;
+    draw_next_beat[draw] = 0;
+    draw_offset[draw] = 0;
+    draw_lost[draw] = 1'b0;
+    return draw;
+  endfunction
+
+  // pixels of a draw
+  function automatic void make_draw(input int draw);
+    if (!draw_made[draw]) begin
+      draw_quads[draw] = tile_quads(draw_family[draw]);
+      draw_made[draw] = 1'b1;
+    end
+  endfunction
+
+  // queue quads of a draw, from position first to last of its order
+  task automatic push_quads(input int draw, input int quads_in_order [64], input int first, input int last);
+    int lane;
+    lane = draw_lane[draw];
+    for (int k = first; k <= last; k++) begin
+      queue_draw[lane][queue_head[lane] % QUEUE] = draw;
+      queue_quad[lane][queue_head[lane] % QUEUE] = quads_in_order[k];
+      queue_head[lane]++;
+    end
+  endtask
+
+  // queue a whole draw
+  task automatic push_draw(input int draw, input order_t order);
+    int quads_in_order [64];
+    quad_order(order, quads_in_order);
+    push_quads(draw, quads_in_order, 0, 63);
+  endtask
+
+  // queue the rest of two draws of one lane, alternating by subblock or at random by quad
+  task automatic push_merge(input int first, input int first_order [64], input int first_from,
+                            input int second, input int second_order [64], input int second_from,
+                            input bit by_subblock);
+    int next [2];
+    int pick;
+    int step;
+    next[0] = first_from;
+    next[1] = second_from;
+    step = by_subblock ? 4 : 1;
+    pick = 0;
+    while (next[0] < 64 || next[1] < 64) begin
+      if (!by_subblock) pick = $urandom_range(0, 1);
+      if (next[pick] >= 64) pick = 1 - pick;
+      if (pick == 0) push_quads(first, first_order, next[0], next[0] + step - 1);
+      else push_quads(second, second_order, next[1], next[1] + step - 1);
+      next[pick] += step;
+      if (by_subblock) pick = 1 - pick;
+    end
+  endtask
+
+  // queue two whole draws of one lane interleaved
+  task automatic push_pair(input int first, input int second, input bit by_subblock);
+    int first_order [64];
+    int second_order [64];
+    quad_order(by_subblock ? ORDER_SUBBLOCK : ORDER_RANDOM, first_order);
+    quad_order(by_subblock ? ORDER_SUBBLOCK : ORDER_RANDOM, second_order);
+    push_merge(first, first_order, 0, second, second_order, 0, by_subblock);
+  endtask
+
+  // tile index of tile x, y
+  function automatic logic [TILE_INDEX_W-1:0] tile_at(input int x, input int y);
+    return {TILE_COORD_W'(y), TILE_COORD_W'(x)};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // scoreboard updates
+
+  // a quad was taken on a lane
+  task automatic accept_quad(input int lane);
+    int draw;
+    int quad;
+    int sub;
+    int size;
+    logic [511:0] quads;
+    logic [511:0] words;
+    draw = queue_draw[lane][queue_tail[lane] % QUEUE];
+    quad = queue_quad[lane][queue_tail[lane] % QUEUE];
+    queue_tail[lane]++;
+    accepted[lane]++;
+
+    // a draw starts with its first quad
+    if (draw_received[draw] == 0) begin
+      for (int s = 0; s < 16; s++) draw_size[draw][s] = -1;
+      if (active_count[lane] >= ACTIVE) abort("bench active list full");
+      active_draw[lane][active_count[lane]] = draw;
+      active_count[lane]++;
+    end
+    draw_present[draw][quad] = 1'b1;
+    draw_received[draw]++;
+
+    // a complete subblock is encoded at once
+    sub = 4 * ((quad / 8) / 2) + (quad % 8) / 2;
+    if (draw_present[draw][raster_quad(sub, 0)] && draw_present[draw][raster_quad(sub, 1)]
+        && draw_present[draw][raster_quad(sub, 2)] && draw_present[draw][raster_quad(sub, 3)]) begin
+      quads = subblock_quads(draw_quads[draw], sub);
+      encode_subblock(quads, size, words);
+      draw_size[draw][sub] = size;
+      draw_words[draw][sub] = words;
+    end
+
+    // a complete draw leaves a header
+    if (draw_received[draw] == 64) add_header(draw);
+  endtask
+
+  // header of a complete draw
+  task automatic add_header(input int draw);
+    logic [95:0] sizes;
+    int free;
+    for (int s = 0; s < 16; s++) sizes[6 * s +: 6] = 6'(draw_size[draw][s]);
+    free = -1;
+    for (int p = 0; p < PENDING; p++) begin
+      if (free < 0 && !pending_valid[p]) free = p;
+    end
+    if (free < 0) abort("bench header list full");
+    pending_valid[free] = 1'b1;
+    pending_tile[free] = draw_tile[draw];
+    pending_header[free] = tile_header(draw_tile[draw], sizes);
+    pending_order[free] = headers_made;
+    headers_made++;
+  endtask
+
+  // expected beat b of the next subblock of a draw
+  function automatic bit expected_beat(input int draw, output logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] beat);
+    int sub;
+    int size;
+    logic [BEAT_W-1:0] data;
+    logic [WORDS_PER_BEAT-1:0] strobe;
+    sub = draw_next_sub[draw];
+    beat = '0;
+    if (sub >= 16) return 1'b0;
+    size = draw_size[draw][sub];
+    if (size < 0) return 1'b0;
+    subblock_beat(draw_words[draw][sub], size, draw_next_beat[draw], data, strobe);
+    beat = {draw_tile[draw], 6'(draw_offset[draw] + draw_next_beat[draw]), strobe,
+            sub == 15 && draw_next_beat[draw] == beat_count(size) - 1, data};
+    return 1'b1;
+  endfunction
+
+  // a body beat was taken on a lane
+  task automatic take_body(input int lane);
+    logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] seen;
+    logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] beat;
+    int found;
+    int draw;
+    int index;
+    int size;
+    seen = {body_addr[lane], body_strobe[lane], body_last[lane], body_data[lane]};
+    found = -1;
+    for (int a = 0; a < active_count[lane]; a++) begin
+      draw = active_draw[lane][a];
+      if (found < 0 && (lane_mid[lane] < 0 || lane_mid[lane] == draw)) begin
+        if (expected_beat(draw, beat) && beat == seen) begin
+          found = draw;
+          index = a;
+        end
+      end
+    end
+    beats_taken[lane]++;
+    if (found < 0) begin
+      for (int a = 0; a < active_count[lane]; a++) begin
+        draw = active_draw[lane][a];
+        if (draw_lost[draw] && draw_tile[draw] == body_addr[lane][BODY_ADDR_W-1:6] && drop_lost_beats) return;
+      end
+      fail($sformatf("lane %0d body beat addr %h strobe %h last %0d data %h matches no tile in order",
+                     lane, body_addr[lane], body_strobe[lane], body_last[lane], body_data[lane]));
+      for (int a = 0; a < active_count[lane]; a++) begin
+        draw = active_draw[lane][a];
+        if (expected_beat(draw, beat)) begin
+          $display("  expected for tile %h: addr %h strobe %h last %0d data %h", draw_tile[draw],
+                   beat[BEAT_W + WORDS_PER_BEAT + 1 +: BODY_ADDR_W], beat[BEAT_W + 1 +: WORDS_PER_BEAT],
+                   beat[BEAT_W], beat[BEAT_W-1:0]);
+        end else begin
+          $display("  tile %h: subblock %0d not complete", draw_tile[draw], draw_next_sub[draw]);
+        end
+      end
+      return;
+    end
+
+    // advance the draw, which keeps the lane until its subblock ends
+    size = draw_size[found][draw_next_sub[found]];
+    draw_next_beat[found]++;
+    lane_mid[lane] = found;
+    if (draw_next_beat[found] == beat_count(size)) begin
+      draw_offset[found] += beat_count(size);
+      draw_next_beat[found] = 0;
+      draw_next_sub[found]++;
+      lane_mid[lane] = -1;
+    end
+    if (draw_next_sub[found] == 16) begin
+      for (int a = index; a < active_count[lane] - 1; a++) active_draw[lane][a] = active_draw[lane][a + 1];
+      active_count[lane]--;
+    end
+  endtask
+
+  // one beat of a header write-back
+  task automatic take_header_beat();
+    logic [TILE_INDEX_W-1:0] tile;
+    logic [HDR_LINE_W-1:0] line;
+    int beat;
+    int found;
+    bit justified;
+    line = hdr_addr[HDR_ADDR_W-1:2];
+    beat = int'(hdr_addr[1:0]);
+    tile = {line, 2'(beat)};
+    if (beat != writeback_beat) fail($sformatf("header beat %0d where beat %0d was due", beat, writeback_beat));
+    if (beat != 0 && line != writeback_line) fail("header line changed within a write-back");
+    if (hdr_last != (beat == 3)) fail($sformatf("hdr_last %0d on beat %0d", hdr_last, beat));
+    if (beat == 0) begin
+      writeback_line = line;
+      writeback_strobes = '0;
+    end
+    writeback_beat = (beat + 1) % 4;
+
+    // a strobed beat holds the header of a finished draw
+    if (hdr_strobe) begin
+      writeback_strobes[beat] = 1'b1;
+      found = -1;
+      for (int p = 0; p < PENDING; p++) begin
+        if (found < 0 && pending_valid[p] && pending_tile[p] == tile && pending_header[p] == hdr_data) found = p;
+      end
+      if (found < 0) begin
+        fail($sformatf("header of tile %h written back with data %h, which matches no finished tile", tile, hdr_data));
+        for (int p = 0; p < PENDING; p++) begin
+          if (pending_valid[p] && pending_tile[p] == tile) $display("  finished: %h", pending_header[p]);
+        end
+      end else begin
+        pending_valid[found] = 1'b0;
+
+        // an older header of the same tile was overwritten in the line
+        for (int p = 0; p < PENDING; p++) begin
+          if (pending_valid[p] && pending_tile[p] == tile && pending_order[p] < pending_order[found]) pending_valid[p] = 1'b0;
+        end
+      end
+    end else if (hdr_data != '0) begin
+      fail($sformatf("header beat %0d of line %h without strobe carries data", beat, line));
+    end
+
+    // a partial line leaves only on a flush or when another tag takes its set
+    if (beat == 3) begin
+      lines_seen++;
+      if (writeback_strobes != 4'hf && !flush_window) begin
+        justified = 1'b0;
+        for (int p = 0; p < PENDING; p++) begin
+          if (pending_valid[p] && pending_tile[p][7:2] == line[5:0] && pending_tile[p][23:8] != line[21:6]) begin
+            justified = 1'b1;
+          end
+        end
+        if (!justified) fail($sformatf("partial line %h (strobes %b) written back with no flush or eviction", line, writeback_strobes));
+      end
+      if (writeback_strobes == 4'h0) fail($sformatf("line %h written back with no header", line));
+    end
+  endtask
+
+  // forget everything the top held, as a core reset does
+  task automatic core_reset_scoreboard();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int a = 0; a < active_count[lane]; a++) draw_lost[active_draw[lane][a]] = 1'b1;
+      active_count[lane] = 0;
+      lane_mid[lane] = -1;
+      queue_tail[lane] = queue_head[lane];
+      body_was_waiting[lane] = 1'b0;
+    end
+    for (int p = 0; p < PENDING; p++) pending_valid[p] = 1'b0;
+    hdr_was_waiting = 1'b0;
+    writeback_beat = 0;
+    headers_made = 0;
+    lines_seen = 0;
+    flush_window = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core-domain checks and drivers
+
+  // The core reset reaches the port registers through the two-flop reset
+  // synchronizer, so ports are judged from the fourth core edge of a reset on.
+  localparam int RESET_GRACE = 4;
+
+  always @(posedge clk_core) begin
+    bit in_reset;
+    bit waiting;
+    logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] payload;
+    core_cycle++;
+    in_reset = !rst_core_n;
+    if (in_reset) core_reset_edges++;
+    else core_reset_edges = 0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+
+      // quads: no transfer in reset, while closed or while the rail is off
+      if (quad_valid[lane] && quad_ready[lane]) begin
+        if (in_reset && core_reset_edges >= RESET_GRACE) fail($sformatf("lane %0d quad accepted during core reset", lane));
+        else if (lanes_closed && !in_reset) fail($sformatf("lane %0d quad accepted while the lanes must be closed", lane));
+        else if (pwr_off_req && power_checks) fail($sformatf("lane %0d quad accepted while pwr_off_req is high", lane));
+        else if (lane_hold_ready[lane]) fail($sformatf("lane %0d quad of a third tile accepted while both slots are in use", lane));
+        else if (!in_reset) accept_quad(lane);
+      end
+      if (quad_valid[lane] && !quad_ready[lane] && !in_reset) stall_cycles[lane]++;
+      if (quad_ready[lane] && (core_reset_edges >= RESET_GRACE || (pwr_off_req && power_checks))) begin
+        fail($sformatf("lane %0d quad_ready high during reset or with the rail off", lane));
+      end
+
+      // next quad, held until taken; junk is offered during a reset and dropped after it
+      if (in_reset) begin
+        quad_valid[lane] <= core_reset_edges >= RESET_GRACE;
+        quad_data[lane] <= {4{$urandom}};
+        quad_pos[lane] <= POS_W'($urandom);
+      end else if (!(quad_valid[lane] && !quad_ready[lane]) || core_was_in_reset) begin
+        if (queue_tail[lane] != queue_head[lane] && int'($urandom_range(0, 99)) < valid_percent[lane]) begin
+          make_draw(queue_draw[lane][queue_tail[lane] % QUEUE]);
+          quad_valid[lane] <= 1'b1;
+          quad_data[lane] <= draw_quads[queue_draw[lane][queue_tail[lane] % QUEUE]][BEAT_W * queue_quad[lane][queue_tail[lane] % QUEUE] +: BEAT_W];
+          quad_pos[lane] <= {draw_tile[queue_draw[lane][queue_tail[lane] % QUEUE]],
+                             3'(queue_quad[lane][queue_tail[lane] % QUEUE] / 8),
+                             3'(queue_quad[lane][queue_tail[lane] % QUEUE] % 8)};
+        end else begin
+          quad_valid[lane] <= 1'b0;
+        end
+      end
+
+      // bodies: no beat in reset or asleep, payload held until taken
+      payload = {body_addr[lane], body_strobe[lane], body_last[lane], body_data[lane]};
+      if (in_reset) begin
+        if (body_valid[lane] && core_reset_edges >= RESET_GRACE) fail($sformatf("lane %0d body_valid during core reset", lane));
+        body_was_waiting[lane] = 1'b0;
+      end else begin
+        if (body_valid[lane] && pwr_off_req && power_checks) fail($sformatf("lane %0d body_valid with pwr_off_req high", lane));
+        if (body_was_waiting[lane]) begin
+          if (!body_valid[lane]) fail($sformatf("lane %0d body_valid dropped before the beat was taken", lane));
+          else if (payload != body_was_payload[lane]) fail($sformatf("lane %0d body payload changed before it was taken", lane));
+        end
+        if (body_valid[lane] && body_ready[lane]) take_body(lane);
+        body_was_waiting[lane] = body_valid[lane] && !body_ready[lane];
+        body_was_payload[lane] = payload;
+      end
+      body_ready[lane] <= int'($urandom_range(0, 99)) < ready_percent[lane];
+    end
+
+    // header lines: none in reset, payload held until taken
+    if (in_reset) begin
+      if (hdr_valid && core_reset_edges >= RESET_GRACE) fail("hdr_valid during core reset");
+      hdr_was_waiting = 1'b0;
+    end else begin
+      if (hdr_was_waiting) begin
+        if (!hdr_valid) fail("hdr_valid dropped before the beat was taken");
+        else if ({hdr_addr, hdr_strobe, hdr_last, hdr_data} != hdr_was_payload) fail("header payload changed before it was taken");
+      end
+      if (hdr_valid && hdr_ready) take_header_beat();
+      hdr_was_waiting = hdr_valid && !hdr_ready;
+      hdr_was_payload = {hdr_addr, hdr_strobe, hdr_last, hdr_data};
+    end
+    hdr_ready <= int'($urandom_range(0, 99)) < hdr_ready_percent;
+    core_was_in_reset = in_reset;
+  end
+
+  // ---------------------------------------------------------------------------
+  // register-domain checks
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) reg_reset_edges++;
+    else reg_reset_edges = 0;
+    if (!rst_core_n) core_reset_reg_edges++;
+    else core_reset_reg_edges = 0;
+
+    // register port handshake
+    if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during register reset");
+    if (rst_reg_n && reg_reset_edges == 0) begin
+      if (reg_ack && !last_ack && core_reset_reg_edges >= 3) fail("reg_ack rose during core reset");
+      if (reg_ack && !last_ack && !reg_req) fail("reg_ack rose without a request");
+      if (last_ack && !reg_ack && reg_req) fail("reg_ack dropped before reg_req");
+      if (last_ack && reg_ack && reg_rdata != last_rdata) fail("reg_rdata changed while reg_ack was high");
+    end
+
+    // power handshake, once the first core reset has reached its synchronizers
+    if (!pwr_good) good_low_seen = 1'b1;
+    if (power_checks && pwr_sleep_ack && !last_sleep_ack && !good_low_seen) fail("pwr_sleep_ack rose before pwr_good was seen low");
+    if (power_checks && pwr_off_req && !last_off_req) begin
+      if (!pwr_sleep_req) fail("pwr_off_req rose without pwr_sleep_req");
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (active_count[lane] != 0 || queue_tail[lane] != queue_head[lane]) begin
+          fail($sformatf("pwr_off_req rose with work left on lane %0d: %0d quads queued, %0d tiles open, valid %0d",
+                         lane, queue_head[lane] - queue_tail[lane], active_count[lane], quad_valid[lane]));
+        end
+      end
+    end
+    if (power_checks && hold_sleep_ack && !pwr_sleep_ack) fail("pwr_sleep_ack dropped before the lanes opened");
+    if (freeze_power && (pwr_off_req != frozen_off_req || pwr_sleep_ack != frozen_sleep_ack)) begin
+      fail($sformatf("power handshake moved under a register reset: off_req %0d ack %0d", pwr_off_req, pwr_sleep_ack));
+    end
+    last_ack = reg_ack;
+    last_rdata = reg_rdata;
+    last_sleep_ack = pwr_sleep_ack;
+    last_off_req = pwr_off_req;
+  end
+
+  // ---------------------------------------------------------------------------
+  // register port server, one access at a time
+  //
+  // The runs post requests to this process and to the command server below
+  // rather than calling timed tasks, because Verilator inlines a timed task at
+  // every call site and the run scripts would then take minutes to compile.
+  // Inputs driven from these processes change on the falling edge of clk_reg,
+  // because flops in a Verilator build see a nonblocking write made after
+  // @(posedge) at that same edge.
+
+  bit access_busy = 1'b0;
+  bit access_write = 1'b0;
+  logic [7:0] access_index = '0;
+  logic [31:0] access_wdata = '0;
+  logic [31:0] access_rdata = '0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (access_busy);
+
+      // wait for the previous acknowledge to drop
+      waited = 0;
+      while (reg_ack) begin
+        @(posedge clk_reg);
+        if (++waited > REG_TIMEOUT) abort("reg_ack stuck high before a request");
+      end
+
+      // request, acknowledge, release, each driven on the falling edge
+      @(negedge clk_reg);
+      reg_we = access_write;
+      reg_addr = access_index;
+      reg_wdata = access_wdata;
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        if (++waited > REG_TIMEOUT) abort($sformatf("no reg_ack for index %h", access_index));
+      end while (!reg_ack);
+      access_rdata = reg_rdata;
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        if (++waited > REG_TIMEOUT) abort("reg_ack stuck high after the request dropped");
+      end while (reg_ack);
+      access_busy = 1'b0;
+    end
+  end
+
+  task automatic reg_post(input bit write, input logic [7:0] index, input logic [31:0] wdata);
+    access_write = write;
+    access_index = index;
+    access_wdata = wdata;
+    access_busy = 1'b1;
+  endtask
+
+  task automatic reg_wait(output logic [31:0] rdata);
+    wait (!access_busy);
+    rdata = access_rdata;
+  endtask
+
+  task automatic reg_read(input logic [7:0] index, output logic [31:0] rdata);
+    reg_post(1'b0, index, '0);
+    reg_wait(rdata);
+  endtask
+
+  task automatic reg_write(input logic [7:0] index, input logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_post(1'b1, index, wdata);
+    reg_wait(unused);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] index, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(index, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", index, value, expected, mask));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // command server for everything else that waits
+
+  typedef enum int {
+    OP_CORE_CYCLES,
+    OP_REG_CYCLES,
+    OP_REG_FALL,
+    OP_DRAIN,
+    OP_WAIT_ACCEPTED,
+    OP_WAIT_RECEIVED,
+    OP_WAIT_OFF_REQ,
+    OP_WAIT_SLEEP_ACK,
+    OP_EXPECT_OPEN,
+    OP_CORE_RESET
+  } operation_t;
+
+  bit command_busy = 1'b0;
+  operation_t command_op = OP_CORE_CYCLES;
+  int command_a = 0;
+  int command_b = 0;
+  string command_text = "";
+
+  initial begin
+    int start;
+    int waited;
+    int lower;
+    int opened;
+    forever begin
+      wait (command_busy);
+      case (command_op)
+        OP_CORE_CYCLES: repeat (command_a) @(posedge clk_core);
+        OP_REG_CYCLES: repeat (command_a) @(posedge clk_reg);
+        OP_REG_FALL: @(negedge clk_reg);
+
+        // every queued quad in and every body out
+        OP_DRAIN: begin
+          start = core_cycle;
+          while (!lanes_empty()) begin
+            @(posedge clk_core);
+            if (core_cycle - start > command_a) begin
+              for (int lane = 0; lane < LANES; lane++) begin
+                $display("  lane %0d: %0d quads queued, %0d tiles open, ready %0d valid %0d", lane,
+                         queue_head[lane] - queue_tail[lane], active_count[lane], quad_ready[lane], quad_valid[lane]);
+              end
+              abort($sformatf("%s not done after %0d cycles", command_text, command_a));
+            end
+          end
+          $display("core cycle %0d: %s done, %0d headers made", core_cycle, command_text, headers_made);
+        end
+
+        OP_WAIT_ACCEPTED: begin
+          start = core_cycle;
+          while (total_accepted() < command_a) begin
+            @(posedge clk_core);
+            if (core_cycle - start > 20000) abort("quads not accepted");
+          end
+        end
+
+        OP_WAIT_RECEIVED: begin
+          start = core_cycle;
+          while (draw_received[command_a] < command_b) begin
+            @(posedge clk_core);
+            if (core_cycle - start > 20000) abort("quads of a tile not accepted");
+          end
+        end
+
+        // a power output reaches a level within a number of register cycles
+        OP_WAIT_OFF_REQ, OP_WAIT_SLEEP_ACK: begin
+          waited = 0;
+          while ((command_op == OP_WAIT_OFF_REQ ? pwr_off_req : pwr_sleep_ack) != command_a[0]) begin
+            @(posedge clk_reg);
+            if (++waited > command_b) abort(command_text);
+          end
+        end
+
+        // the lanes stay closed for the restart time after an event, then open within a bound
+        OP_EXPECT_OPEN: begin
+          start = command_a;
+          lower = restart_cycles();
+          while (core_cycle < start + lower) begin
+            @(posedge clk_core);
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (quad_ready[lane]) begin
+                fail($sformatf("lane %0d open %0d cycles after %s, before the %0d-cycle restart",
+                               lane, core_cycle - start, command_text, lower));
+              end
+            end
+          end
+          lanes_closed = 1'b0;
+          opened = -1;
+          while (opened < 0) begin
+            @(posedge clk_core);
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (quad_ready[lane] && opened < 0) opened = core_cycle;
+            end
+            if (core_cycle > start + lower + OPEN_SLACK + 64) begin
+              abort($sformatf("lanes still closed %0d cycles after %s", core_cycle - start, command_text));
+            end
+          end
+          $display("core cycle %0d: lanes open %0d cycles after %s (restart %0d)", core_cycle, opened - start,
+                   command_text, lower);
+          if (opened - start > lower + OPEN_SLACK) begin
+            fail($sformatf("lanes opened %0d cycles after %s, bound %0d", opened - start, command_text, lower + OPEN_SLACK));
+          end
+        end
+
+        // the core reset alone, asserted and released off the clock edges, with new tiles waiting
+        OP_CORE_RESET: begin
+          #(period_ns * real'($urandom_range(10, 90)) / 100.0);
+          rst_core_n = 1'b0;
+          lanes_closed = 1'b1;
+          repeat (command_a) @(posedge clk_core);
+          core_reset_scoreboard();
+          settle_cycles = 256;
+          hold_cycles = 16;
+          stagger_cycles = 32;
+          if (command_b != 0) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              push_draw(new_draw(lane, tile_at(lane + 16, 100 + draw_count), FAMILY_MIXED), ORDER_RANDOM);
+            end
+          end
+          #(period_ns * real'($urandom_range(10, 90)) / 100.0);
+          rst_core_n = 1'b1;
+          release_cycle = core_cycle;
+          $display("core cycle %0d: core reset released", core_cycle);
+        end
+
+        default: abort("unknown command");
+      endcase
+      command_busy = 1'b0;
+    end
+  end
+
+  task automatic command(input operation_t operation, input int a, input int b, input string text);
+    command_op = operation;
+    command_a = a;
+    command_b = b;
+    command_text = text;
+    command_busy = 1'b1;
+    wait (!command_busy);
+  endtask
+
+  task automatic core_cycles(input int count);
+    command(OP_CORE_CYCLES, count, 0, "");
+  endtask
+
+  task automatic reg_cycles(input int count);
+    command(OP_REG_CYCLES, count, 0, "");
+  endtask
+
+  // drive the power handshake between register clock edges
+  task automatic set_sleep_req(input bit level);
+    command(OP_REG_FALL, 0, 0, "");
+    pwr_sleep_req = level;
+  endtask
+
+  task automatic set_good(input bit level);
+    command(OP_REG_FALL, 0, 0, "");
+    pwr_good = level;
+  endtask
+
+  task automatic drain(input int limit, input string what);
+    command(OP_DRAIN, limit, 0, what);
+  endtask
+
+  task automatic wait_accepted(input int quads);
+    command(OP_WAIT_ACCEPTED, quads, 0, "");
+  endtask
+
+  task automatic expect_open(input int start, input string what);
+    command(OP_EXPECT_OPEN, start, 0, what);
+  endtask
+
+  task automatic core_reset(input int cycles, input bit enqueue_first);
+    command(OP_CORE_RESET, cycles, int'(enqueue_first), "");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // traffic and power steps
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (queue_tail[lane] != queue_head[lane] || active_count[lane] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int pending_count();
+    int count;
+    count = 0;
+    for (int p = 0; p < PENDING; p++) count += int'(pending_valid[p]);
+    return count;
+  endfunction
+
+  function automatic int total_accepted();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) total += accepted[lane];
+    return total;
+  endfunction
+
+  function automatic int restart_cycles();
+    return settle_cycles + 8 * (hold_cycles + stagger_cycles);
+  endfunction
+
+  // program the restart timing
+  task automatic program_timing(input int settle, input int hold, input int stagger);
+    reg_write(REG_SETTLE, settle);
+    reg_write(REG_RESET_HOLD, hold);
+    reg_write(REG_STAGGER, stagger);
+    settle_cycles = settle;
+    hold_cycles = hold;
+    stagger_cycles = stagger;
+  endtask
+
+  // queue a tile on every lane
+  task automatic traffic_round(input int row, input family_t family);
+    for (int lane = 0; lane < LANES; lane++) push_draw(new_draw(lane, tile_at(lane, row), family), ORDER_RANDOM);
+  endtask
+
+  // flush the header cache once every finished header is in it, and check that all came out
+  task automatic flush_and_check();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_HEADERS, value);
+      if (++polls > 100) abort($sformatf("HEADERS stays at %0d with %0d headers made", value, headers_made));
+    end while (value != headers_made);
+    flush_window = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_CONTROL, value);
+      if (++polls > 200) abort("CONTROL.flush never cleared");
+    end while (value[0]);
+    if (value != 32'h0) fail($sformatf("CONTROL reads %h after the flush", value));
+    flush_window = 1'b0;
+    core_cycles(8);
+    if (pending_count() != 0) begin
+      fail($sformatf("%0d finished headers not written back after the flush", pending_count()));
+      for (int p = 0; p < PENDING; p++) begin
+        if (pending_valid[p]) $display("  missing header %h", pending_header[p]);
+      end
+    end
+    reg_expect(REG_LINES, lines_seen, 32'hffffffff);
+    $display("core cycle %0d: flush done, %0d headers made, %0d lines written back", core_cycle, headers_made, lines_seen);
+  endtask
+
+  // sleep once the lanes drain, the rail falling some time after pwr_off_req
+  task automatic sleep_fully();
+    set_sleep_req(1'b1);
+    good_low_seen = 1'b0;
+    command(OP_WAIT_OFF_REQ, 1, 4000, "pwr_off_req never rose");
+    lanes_closed = 1'b1;
+    reg_cycles(6);
+    if (pwr_sleep_ack) fail("pwr_sleep_ack high while pwr_good is still high");
+    set_good(1'b0);
+    command(OP_WAIT_SLEEP_ACK, 1, 200, "pwr_sleep_ack never rose after pwr_good fell");
+    $display("core cycle %0d: asleep", core_cycle);
+    reg_expect(REG_HEADERS, headers_made, '1);
+  endtask
+
+  // raise pwr_good and return the core cycle of the rise
+  task automatic rail_up(output int rise);
+    set_good(1'b1);
+    reg_cycles(1);
+    rise = core_cycle;
+  endtask
+
+  // wake and check the restart time
+  task automatic wake_fully();
+    int rise;
+    set_sleep_req(1'b0);
+    command(OP_WAIT_OFF_REQ, 0, 40, "pwr_off_req still high after the wake request");
+    reg_cycles(5);
+    hold_sleep_ack = 1'b1;
+    rail_up(rise);
+    expect_open(rise, "pwr_good rose");
+    hold_sleep_ack = 1'b0;
+    command(OP_WAIT_SLEEP_ACK, 0, 40, "pwr_sleep_ack still high after the lanes opened");
+  endtask
+
+  // poll STATUS until the awake bit and every tile are back
+  task automatic wait_awake(input string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (++polls > 600) abort($sformatf("not awake again after %s", what));
+    end while (value[15:8] != 8'hff || !value[0]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  // noise on every lane, tile t of a row to lane t % 8
+  task automatic run_workload();
+    int window_start;
+    int quads_start;
+    int stalls_start [LANES];
+    real pixels_per_cycle;
+    for (int row = 0; row < 24; row++) begin
+      for (int lane = 0; lane < LANES; lane++) push_draw(new_draw(lane, tile_at(lane, row), FAMILY_NOISE), ORDER_SUBBLOCK);
+    end
+
+    // steady-state window between the fourth and the twentieth tile of every lane
+    wait_accepted(4 * 64 * LANES);
+    window_start = core_cycle;
+    quads_start = total_accepted();
+    for (int lane = 0; lane < LANES; lane++) stalls_start[lane] = stall_cycles[lane];
+    wait_accepted(20 * 64 * LANES);
+    pixels_per_cycle = 4.0 * real'(total_accepted() - quads_start) / real'(core_cycle - window_start);
+    $display("core cycle %0d: %0d quads in %0d cycles", core_cycle, total_accepted() - quads_start, core_cycle - window_start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("  lane %0d: ready low under a valid quad in %0d cycles of the window", lane, stall_cycles[lane] - stalls_start[lane]);
+    end
+    $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
+    if (pixels_per_cycle < 32.0) fail($sformatf("%0.3f pixels per cycle, below 32", pixels_per_cycle));
+    drain(4000, "workload");
+    flush_and_check();
+  endtask
+
+  // the model's 256x256 frame
+  logic [31:0] frame_pixels [65536];
+  logic [165:0] frame_body [BODY_BEATS];
+  logic [151:0] frame_headers [256];
+  int frame_draw [256];
+
+  // build the frame's tiles and hold the scoreboard's encoding to the model's vectors
+  function automatic int frame_mismatches(output int beats);
+    int draw;
+    int mismatches;
+    int x;
+    int y;
+    int size;
+    int offset;
+    logic [511:0] quads;
+    logic [511:0] words;
+    logic [BEAT_W-1:0] data;
+    logic [WORDS_PER_BEAT-1:0] strobe;
+    logic [95:0] sizes;
+    beats = 0;
+    mismatches = 0;
+    for (int t = 0; t < 256; t++) begin
+      draw = new_draw(t % 8, tile_at(t % 16, t / 16), FAMILY_FLAT);
+      frame_draw[t] = draw;
+      draw_made[draw] = 1'b1;
+      for (int r = 0; r < 64; r++) begin
+        for (int p = 0; p < 4; p++) begin
+          x = 16 * (t % 16) + 2 * (r % 8) + (p & 1);
+          y = 16 * (t / 16) + 2 * (r / 8) + (p >> 1);
+          draw_quads[draw][BEAT_W * r + 32 * p +: 32] = frame_pixels[256 * y + x];
+        end
+      end
+      offset = 0;
+      for (int s = 0; s < 16; s++) begin
+        quads = subblock_quads(draw_quads[draw], s);
+        encode_subblock(quads, size, words);
+        sizes[6 * s +: 6] = 6'(size);
+        for (int b = 0; b < beat_count(size); b++) begin
+          subblock_beat(words, size, b, data, strobe);
+          if (beats >= BODY_BEATS || frame_body[beats] != {draw_tile[draw], 6'(offset + b), strobe, data}) begin
+            if (mismatches < 4 && beats < BODY_BEATS) begin
+              $display("  model beat %0d: %h, scoreboard: %h", beats, frame_body[beats],
+                       {draw_tile[draw], 6'(offset + b), strobe, data});
+            end
+            mismatches++;
+          end
+          beats++;
+        end
+        offset += beat_count(size);
+      end
+      if (frame_headers[t] != {draw_tile[draw], tile_header(draw_tile[draw], sizes)}) begin
+        if (mismatches < 4) $display("  model header %0d: %h", t, frame_headers[t]);
+        mismatches++;
+      end
+    end
+    if (beats < BODY_BEATS && frame_body[beats] != '1) mismatches++;
+    return mismatches;
+  endfunction
+
+  task automatic run_frame();
+    int beats;
+    int mismatches;
+
+    // read the model's vectors, each table preset so that a missing file shows
+    for (int k = 0; k < 65536; k++) frame_pixels[k] = 32'hdeadbeef;
+    for (int k = 0; k < BODY_BEATS; k++) frame_body[k] = '1;
+    for (int k = 0; k < 256; k++) frame_headers[k] = '1;
+    $readmemh("tests/cases/frame256_pixels.hex", frame_pixels);
+    $readmemh("tests/cases/frame256_body.hex", frame_body);
+    $readmemh("tests/cases/frame256_headers.hex", frame_headers);
+    if (frame_pixels[0] == 32'hdeadbeef && frame_pixels[65535] == 32'hdeadbeef) abort("frame256_pixels.hex not read");
+    if (frame_body[0] == '1) abort("frame256_body.hex not read");
+    if (frame_headers[255] == '1) abort("frame256_headers.hex not read");
+    mismatches = frame_mismatches(beats);
+    if (mismatches != 0) abort($sformatf("scoreboard and model vectors differ in %0d places", mismatches));
+    $display("core cycle %0d: scoreboard matches the model on %0d body beats and 256 headers", core_cycle, beats);
+
+    // send the frame, tile t to lane t % 8, quads in raster order
+    for (int t = 0; t < 256; t++) push_draw(frame_draw[t], ORDER_RASTER);
+    drain(12000, "frame");
+    flush_and_check();
+    if (headers_made != 256 + 8) fail($sformatf("%0d headers made in the frame run", headers_made));
+  endtask
+
+  // legal quad orders
+  task automatic run_orders();
+    int first;
+    int second;
+    int third;
+    int first_order [64];
+    int third_order [64];
+    int start;
+    int quads_start;
+    int stalls_start [LANES];
+    real pixels_per_cycle;
+
+    // the deadlock case on lane 3: 32 quads of A, all of B, the first of C, then the rest
+    first = new_draw(3, tile_at(3, 0), FAMILY_MIXED);
+    second = new_draw(3, tile_at(11, 0), FAMILY_MIXED);
+    third = new_draw(3, tile_at(3, 1), FAMILY_MIXED);
+    quad_order(ORDER_SUBBLOCK, first_order);
+    quad_order(ORDER_RANDOM, third_order);
+    push_quads(first, first_order, 0, 31);
+    push_draw(second, ORDER_RANDOM);
+    push_quads(third, third_order, 0, 0);
+    push_quads(first, first_order, 32, 63);
+    push_quads(third, third_order, 1, 63);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 3) push_draw(new_draw(lane, tile_at(lane, 0), FAMILY_MIXED), ORDER_RANDOM);
+    end
+    drain(3000, "order with a closed tile between two open ones");
+
+    // tiles interleaved by subblock on every lane, at full rate
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_pair(new_draw(lane, tile_at(lane, 2 + 2 * pair), FAMILY_NOISE),
+                  new_draw(lane, tile_at(lane + 8, 2 + 2 * pair), FAMILY_NOISE), 1'b1);
+      end
+    end
+    wait_accepted(total_accepted() + 2 * 64 * LANES);
+    start = core_cycle;
+    quads_start = total_accepted();
+    for (int lane = 0; lane < LANES; lane++) stalls_start[lane] = stall_cycles[lane];
+    wait_accepted(quads_start + 10 * 64 * LANES);
+    pixels_per_cycle = 4.0 * real'(total_accepted() - quads_start) / real'(core_cycle - start);
+    $display("core cycle %0d: tiles interleaved by subblock at %0.3f pixels per cycle", core_cycle, pixels_per_cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("  lane %0d: ready low under a valid quad in %0d of %0d cycles", lane, stall_cycles[lane] - stalls_start[lane],
+               core_cycle - start);
+    end
+    if (pixels_per_cycle < 32.0) fail($sformatf("interleaved tiles at %0.3f pixels per cycle, below 32", pixels_per_cycle));
+    drain(4000, "interleaved tiles");
+
+    // one tile drawn twice in succession, quad 3 of subblock 0 last each time
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = new_draw(lane, tile_at(lane, 20), FAMILY_MIXED);
+      second = new_draw(lane, tile_at(lane, 20), FAMILY_MIXED);
+      push_draw(first, ORDER_SUB0_LAST);
+      push_draw(second, ORDER_SUB0_LAST);
+    end
+    drain(4000, "tile drawn twice");
+
+    // a third tile waits while the bodies of the first two are held
+    for (int lane = 0; lane < LANES; lane += 3) begin
+      ready_percent[lane] = 0;
+      push_draw(new_draw(lane, tile_at(lane, 24), FAMILY_NOISE), ORDER_SUBBLOCK);
+      push_draw(new_draw(lane, tile_at(lane, 25), FAMILY_NOISE), ORDER_SUBBLOCK);
+    end
+    core_cycles(400);
+    for (int lane = 0; lane < LANES; lane += 3) begin
+      if (queue_tail[lane] != queue_head[lane]) fail($sformatf("lane %0d did not take two whole tiles while its bodies were held", lane));
+      lane_hold_ready[lane] = 1'b1;
+      push_draw(new_draw(lane, tile_at(lane, 26), FAMILY_NOISE), ORDER_RANDOM);
+    end
+    core_cycles(300);
+    for (int lane = 0; lane < LANES; lane += 3) begin
+      lane_hold_ready[lane] = 1'b0;
+      ready_percent[lane] = 100;
+    end
+    drain(4000, "third tile waiting for a slot");
+    flush_and_check();
+  endtask
+
+  // random traffic with random ready on every stream
+  task automatic run_backpressure();
+    int first;
+    int second;
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_percent[lane] = $urandom_range(50, 100);
+      ready_percent[lane] = $urandom_range(30, 90);
+    end
+    hdr_ready_percent = 40;
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        first = new_draw(lane, tile_at(lane + 8 * (round % 2), round / 2), FAMILY_MIXED);
+        second = new_draw(lane, tile_at(lane + 8 * ((round + 1) % 2), 10 + round), FAMILY_MIXED);
+        push_pair(first, second, $urandom_range(0, 1) == 1);
+      end
+    end
+
+    // hold the header stream long enough to fill every tile's finished-header registers
+    wait_accepted(total_accepted() + 128 * LANES);
+    hdr_ready_percent = 0;
+    core_cycles(900);
+    hdr_ready_percent = 40;
+    drain(12000, "random traffic");
+    hdr_ready_percent = 100;
+    flush_and_check();
+  endtask
+
+  // sleep and wake
+  task automatic run_sleep();
+    int first;
+    int second;
+    int first_order [64];
+    int second_order [64];
+    int rise;
+    logic [31:0] value;
+    program_timing(100, 5, 9);
+    reg_write(REG_WAKE_TIMEOUT, 16);
+
+    // sleep request with 40 quads of a tile in on lane 3, then a second tile opens and both finish
+    first = new_draw(3, tile_at(3, 0), FAMILY_MIXED);
+    second = new_draw(3, tile_at(11, 0), FAMILY_MIXED);
+    quad_order(ORDER_RANDOM, first_order);
+    quad_order(ORDER_RANDOM, second_order);
+    push_quads(first, first_order, 0, 39);
+    command(OP_WAIT_RECEIVED, first, 40, "");
+    set_sleep_req(1'b1);
+    good_low_seen = 1'b0;
+    reg_cycles(8);
+    if (pwr_off_req) fail("pwr_off_req with a tile open");
+    push_quads(second, second_order, 0, 0);
+    push_merge(first, first_order, 40, second, second_order, 1, 1'b0);
+    traffic_round(1, FAMILY_MIXED);
+    sleep_fully();
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_ff0f);
+
+    // a quad offered while asleep waits for the wake
+    push_draw(new_draw(5, tile_at(5, 3), FAMILY_MIXED), ORDER_RANDOM);
+    reg_cycles(40);
+    wake_fully();
+    reg_expect(REG_STATUS, 32'h0000_ff01, 32'h0000_ff0f);
+    traffic_round(4, FAMILY_MIXED);
+    drain(4000, "traffic after the wake");
+
+    // early wake: the request drops before the rail falls, so the sequencer needs a rising edge
+    traffic_round(5, FAMILY_MIXED);
+    set_sleep_req(1'b1);
+    good_low_seen = 1'b0;
+    command(OP_WAIT_OFF_REQ, 1, 4000, "pwr_off_req never rose");
+    lanes_closed = 1'b1;
+    set_sleep_req(1'b0);
+    reg_cycles(40);
+    if (pwr_off_req) begin
+      fail("pwr_off_req still high 40 register cycles after the early wake; the run goes on with the rail falling");
+      set_good(1'b0);
+      command(OP_WAIT_OFF_REQ, 0, 200, "pwr_off_req still high after the rail fell");
+    end
+    traffic_round(6, FAMILY_MIXED);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0009);
+    core_cycles(3 * restart_cycles());
+    if (pwr_sleep_ack && pwr_good) fail("pwr_sleep_ack without pwr_good falling");
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_0009);
+    set_good(1'b0);
+    reg_cycles(4);
+    rail_up(rise);
+    expect_open(rise, "pwr_good fell and rose after an early wake");
+    drain(4000, "traffic after the early wake");
+    reg_write(REG_STATUS, 32'h0000_0008);
+    reg_expect(REG_STATUS, 32'h0000_ff01, 32'h0000_ff0f);
+
+    // the rail fails while awake: clamps close at once and the tiles restart
+    for (int lane = 0; lane < LANES; lane++) push_draw(new_draw(lane, tile_at(lane, 7), FAMILY_NOISE), ORDER_SUBBLOCK);
+    core_cycles(150);
+    drop_lost_beats = 1'b1;
+    set_good(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int a = 0; a < active_count[lane]; a++) draw_lost[active_draw[lane][a]] = 1'b1;
+    end
+    reg_cycles(3);
+    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_ff05);
+    reg_cycles(10);
+    rail_up(rise);
+    wait_awake("the rail failed");
+    reg_expect(REG_STATUS, 32'h0000_ff05, 32'h0000_ff0f);
+    reg_write(REG_STATUS, 32'h0000_0004);
+    reg_expect(REG_STATUS, 32'h0000_ff01, 32'h0000_ff0f);
+
+    // a core reset brings back a known state
+    core_reset(12, 1'b1);
+    drop_lost_beats = 1'b0;
+    expect_open(release_cycle, "the core reset");
+    drain(4000, "traffic after the core reset");
+    flush_and_check();
+  endtask
+
+  // each reset alone
+  task automatic run_resets();
+    logic [31:0] value;
+    int rise;
+
+    // the core reset alone in mid-traffic, with a register read made during it
+    program_timing(60, 4, 6);
+    for (int row = 0; row < 3; row++) traffic_round(row, FAMILY_MIXED);
+    core_cycles(250);
+    reg_post(1'b0, REG_SETTLE, '0);
+    core_reset(20, 1'b1);
+    reg_wait(value);
+    if (value != 32'd256) fail($sformatf("SETTLE read across the core reset gives %0d, not the reset value", value));
+    expect_open(release_cycle, "the core reset");
+    drain(4000, "traffic after the core reset");
+    flush_and_check();
+
+    // the register reset alone in mid-traffic, cutting a write, then an access at once
+    for (int row = 10; row < 13; row++) traffic_round(row, FAMILY_MIXED);
+    core_cycles(120);
+    command(OP_REG_FALL, 0, 0, "");
+    reg_we = 1'b1;
+    reg_addr = REG_STAGGER;
+    reg_wdata = 32'd77;
+    reg_req = 1'b1;
+    reg_cycles(1);
+    frozen_off_req = pwr_off_req;
+    frozen_sleep_ack = pwr_sleep_ack;
+    freeze_power = 1'b1;
+    #0.3;
+    rst_reg_n = 1'b0;
+    reg_cycles(4);
+    command(OP_REG_FALL, 0, 0, "");
+    reg_req = 1'b0;
+    reg_cycles(1);
+    #0.5;
+    rst_reg_n = 1'b1;
+    reg_cycles(1);
+    reg_expect(REG_ID, ID_VALUE, 32'hffffffff);
+    freeze_power = 1'b0;
+    reg_read(REG_STAGGER, value);
+    if (value != 32'd77 && value != 32'd6) fail($sformatf("STAGGER reads %0d after a cut write", value));
+    stagger_cycles = value;
+    drain(4000, "traffic across the register reset");
+
+    // the register reset alone during sleep leaves the rail alone
+    sleep_fully();
+    frozen_off_req = pwr_off_req;
+    frozen_sleep_ack = pwr_sleep_ack;
+    freeze_power = 1'b1;
+    #0.7;
+    rst_reg_n = 1'b0;
+    reg_cycles(5);
+    #0.5;
+    rst_reg_n = 1'b1;
+    reg_cycles(1);
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_ff0f);
+    reg_cycles(20);
+    freeze_power = 1'b0;
+    wake_fully();
+    traffic_round(14, FAMILY_MIXED);
+    drain(4000, "traffic after sleeping through a register reset");
+
+    // the core reset alone with the rail off and pwr_off_req high, pwr_good dipping while it settles
+    sleep_fully();
+    set_sleep_req(1'b0);
+    core_reset(10, 1'b1);
+    command(OP_WAIT_OFF_REQ, 0, 20, "pwr_off_req still high after the core reset");
+    reg_cycles(10);
+    rail_up(rise);
+    reg_cycles(30);
+    set_good(1'b0);
+    reg_cycles(3);
+    rail_up(rise);
+    expect_open(rise, "pwr_good fell during the settle time");
+    drain(4000, "traffic after the core reset with the rail off");
+    flush_and_check();
+  endtask
+
+  // register checks as a table: write, or read under a mask
+  localparam int CHECKS = 64;
+  bit check_write [CHECKS];
+  logic [7:0] check_index [CHECKS];
+  logic [31:0] check_value [CHECKS];
+  logic [31:0] check_mask [CHECKS];
+  int check_count = 0;
+
+  function automatic void check_add(input bit write, input logic [7:0] index, input logic [31:0] value,
+                                    input logic [31:0] mask);
+    check_write[check_count] = write;
+    check_index[check_count] = index;
+    check_value[check_count] = value;
+    check_mask[check_count] = mask;
+    check_count++;
+  endfunction
+
+  task automatic check_run();
+    for (int k = 0; k < check_count; k++) begin
+      if (check_write[k]) reg_write(check_index[k], check_value[k]);
+      else reg_expect(check_index[k], check_value[k], check_mask[k]);
+    end
+    check_count = 0;
+  endtask
+
+  logic [7:0] unused_index [10] = '{8'h09, 8'h0a, 8'h0f, 8'h10, 8'h11, 8'h21, 8'h41, 8'h81, 8'h88, 8'hff};
+
+  // reset values, read while the tiles restart after the first reset
+  function automatic void reset_values();
+    check_add(1'b0, REG_ID, ID_VALUE, '1);
+    check_add(1'b0, REG_CONTROL, 32'h0, '1);
+    check_add(1'b0, REG_STATUS, 32'h0, 32'h0000_000d);
+    check_add(1'b0, REG_SETTLE, 32'd256, '1);
+    check_add(1'b0, REG_RESET_HOLD, 32'd16, '1);
+    check_add(1'b0, REG_STAGGER, 32'd32, '1);
+    check_add(1'b0, REG_WAKE_TIMEOUT, 32'hffff, '1);
+    check_add(1'b0, REG_HEADERS, 32'h0, '1);
+    check_add(1'b0, REG_LINES, 32'h0, '1);
+    for (int k = 0; k < 10; k++) check_add(1'b0, unused_index[k], 32'h0, '1);
+  endfunction
+
+  // read-write fields and their widths, read-only registers and unused indices
+  function automatic void field_checks();
+    check_add(1'b0, REG_STATUS, 32'h0000_ff01, '1);
+    check_add(1'b1, REG_SETTLE, 32'hffff_ffff, '0);
+    check_add(1'b0, REG_SETTLE, 32'h0000_ffff, '1);
+    check_add(1'b1, REG_SETTLE, 32'h0000_a5a5, '0);
+    check_add(1'b0, REG_SETTLE, 32'h0000_a5a5, '1);
+    check_add(1'b1, REG_RESET_HOLD, 32'hffff_ffff, '0);
+    check_add(1'b0, REG_RESET_HOLD, 32'h0000_00ff, '1);
+    check_add(1'b1, REG_RESET_HOLD, 32'h0000_005a, '0);
+    check_add(1'b0, REG_RESET_HOLD, 32'h0000_005a, '1);
+    check_add(1'b1, REG_STAGGER, 32'hffff_ffff, '0);
+    check_add(1'b0, REG_STAGGER, 32'h0000_00ff, '1);
+    check_add(1'b1, REG_STAGGER, 32'h0000_00a5, '0);
+    check_add(1'b0, REG_STAGGER, 32'h0000_00a5, '1);
+    check_add(1'b1, REG_WAKE_TIMEOUT, 32'hffff_0000, '0);
+    check_add(1'b0, REG_WAKE_TIMEOUT, 32'h0000_0000, '1);
+    check_add(1'b1, REG_WAKE_TIMEOUT, 32'h0000_5a5a, '0);
+    check_add(1'b0, REG_WAKE_TIMEOUT, 32'h0000_5a5a, '1);
+    check_add(1'b1, REG_ID, 32'h0, '0);
+    check_add(1'b1, REG_HEADERS, 32'hffff_ffff, '0);
+    check_add(1'b1, REG_LINES, 32'hffff_ffff, '0);
+    check_add(1'b1, REG_STATUS, 32'hffff_fff0, '0);
+    for (int k = 0; k < 10; k++) check_add(1'b1, unused_index[k], 32'hffff_ffff, '0);
+    check_add(1'b0, REG_ID, ID_VALUE, '1);
+    check_add(1'b0, REG_STATUS, 32'h0000_ff01, '1);
+    check_add(1'b0, REG_CONTROL, 32'h0, '1);
+    check_add(1'b0, REG_SETTLE, 32'h0000_a5a5, '1);
+    check_add(1'b0, REG_RESET_HOLD, 32'h0000_005a, '1);
+    check_add(1'b0, REG_STAGGER, 32'h0000_00a5, '1);
+    check_add(1'b0, REG_WAKE_TIMEOUT, 32'h0000_5a5a, '1);
+    for (int k = 0; k < 10; k++) check_add(1'b0, unused_index[k], 32'h0, '1);
+  endfunction
+
+  // every register
+  task automatic run_regs();
+    logic [31:0] value;
+    int polls;
+    logic [7:0] mask;
+    int rise;
+    field_checks();
+    check_run();
+    reg_expect(REG_HEADERS, headers_made, '1);
+    reg_expect(REG_LINES, lines_seen, '1);
+
+    // counters follow the traffic, a partial line staying in the cache
+    program_timing(40, 3, 200);
+    traffic_round(0, FAMILY_MIXED);
+    for (int lane = 0; lane < 2; lane++) push_draw(new_draw(lane, tile_at(lane + 4, 1), FAMILY_FLAT), ORDER_RANDOM);
+    drain(3000, "register traffic");
+    core_cycles(60);
+    reg_expect(REG_HEADERS, headers_made, '1);
+    reg_expect(REG_LINES, lines_seen, '1);
+
+    // a flush runs while the header stream is held
+    hdr_ready_percent = 0;
+    flush_window = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    reg_cycles(20);
+    reg_expect(REG_CONTROL, 32'h1, '1);
+    hdr_ready_percent = 100;
+    flush_and_check();
+
+    // tiles come out of reset one at a time on the wake
+    sleep_fully();
+    reg_expect(REG_STATUS, 32'h0000_0002, '1);
+    set_sleep_req(1'b0);
+    reg_cycles(6);
+    rail_up(rise);
+    mask = 8'h00;
+    polls = 0;
+    while (mask != 8'hff) begin
+      reg_read(REG_STATUS, value);
+      if (value[15:8] != mask) begin
+        if (value[15:8] != {mask[6:0], 1'b1}) fail($sformatf("tiles out of reset went from %b to %b", mask, value[15:8]));
+        mask = value[15:8];
+      end
+      if (value[15:8] != 8'hff && value[0]) fail("STATUS.awake before every tile is out of reset");
+      if (++polls > 600) abort("tiles never all out of reset");
+    end
+    lanes_closed = 1'b0;
+    wait_awake("the restart");
+
+    // status bits set and clear one at a time
+    reg_write(REG_WAKE_TIMEOUT, 2);
+    set_good(1'b0);
+    reg_cycles(8);
+    rail_up(rise);
+    wait_awake("the rail failed");
+    reg_expect(REG_STATUS, 32'h0000_ff05, '1);
+    sleep_fully();
+    set_sleep_req(1'b0);
+    reg_cycles(100);
+    reg_expect(REG_STATUS, 32'h0000_000c, 32'h0000_ff0d);
+    reg_write(REG_STATUS, 32'h0000_0004);
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_ff0d);
+    reg_write(REG_STATUS, 32'h0000_0008);
+    reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_ff0d);
+    rail_up(rise);
+    wait_awake("the wake time-out");
+    lanes_closed = 1'b0;
+    reg_expect(REG_STATUS, 32'h0000_ff01, '1);
+    traffic_round(2, FAMILY_MIXED);
+    drain(3000, "traffic after the register checks");
+    flush_and_check();
+  endtask
+
+  // header-cache collisions
+  task automatic run_hdrcoll();
+    int draws [LANES];
+    int order [64];
+    logic [31:0] value;
+    quad_order(ORDER_RANDOM, order);
+
+    // four tiles of one line on lanes 0 to 3 and another tag of the same set on lanes 4 to 7, in lock step
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane < 4) draws[lane] = new_draw(lane, tile_at(4 * (round % 3) + lane, round), FAMILY_FLAT);
+        else draws[lane] = new_draw(lane, tile_at(4 * (round % 3) + lane - 4, round + 40), FAMILY_FLAT);
+        make_draw(draws[0]);
+        draw_quads[draws[lane]] = draw_quads[draws[0]];
+        draw_made[draws[lane]] = 1'b1;
+        push_quads(draws[lane], order, 0, 63);
+      end
+      drain(3000, "a line in lock step");
+    end
+
+    // partial lines evicted by other tags of their sets
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_draw(new_draw(lane, tile_at(lane % 2 + 4 * (lane / 2), 60 + round), FAMILY_MIXED), ORDER_SUBBLOCK);
+      end
+      drain(3000, "partial lines");
+    end
+
+    // one header in each of the 64 sets, then another tag in each, then a flush
+    for (int round = 0; round < 16; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_draw(new_draw(lane, tile_at(4 * (8 * (round % 8) + lane) + round / 8, 300 + round / 8), FAMILY_FLAT), ORDER_RANDOM);
+      end
+    end
+    drain(6000, "one tile in every set");
+    flush_and_check();
+
+    // a flush in the middle of traffic
+    for (int row = 0; row < 6; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_draw(new_draw(lane, tile_at(lane + 8 * (row % 2), 80 + row / 2), FAMILY_MIXED), ORDER_RANDOM);
+      end
+    end
+    wait_accepted(total_accepted() + 64 * LANES);
+    flush_window = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    do reg_read(REG_CONTROL, value); while (value[0]);
+    flush_window = 1'b0;
+    drain(6000, "traffic around a flush");
+    flush_and_check();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // main sequence
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_head[lane] = 0;
+      queue_tail[lane] = 0;
+      valid_percent[lane] = 100;
+      ready_percent[lane] = 100;
+      lane_hold_ready[lane] = 1'b0;
+      active_count[lane] = 0;
+      lane_mid[lane] = -1;
+      accepted[lane] = 0;
+      beats_taken[lane] = 0;
+      stall_cycles[lane] = 0;
+      body_was_waiting[lane] = 1'b0;
+      body_was_payload[lane] = '0;
+    end
+    for (int p = 0; p < PENDING; p++) pending_valid[p] = 1'b0;
+    $display("fbc_top_tb: test %s seed %0d ENTRIES %0d, core period %0.3f ns", test_name, seed, ENTRIES, period_ns);
+
+    // both resets from the start for six register cycles, pwr_good already high, a quad waiting on every lane
+    reg_cycles(6);
+    #(period_ns * 0.3);
+    rst_reg_n = 1'b1;
+    core_cycles(8);
+    for (int lane = 0; lane < LANES; lane++) push_draw(new_draw(lane, tile_at(lane, 200), FAMILY_MIXED), ORDER_RANDOM);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+    reg_cycles(4);
+    power_checks = 1'b1;
+    if (test_name == "regs") begin
+      reset_values();
+      fork
+        check_run();
+        expect_open(release_cycle, "the first reset");
+      join
+    end else begin
+      expect_open(release_cycle, "the first reset");
+    end
+    drain(3000, "first traffic");
+
+    case (test_name)
+      "workload": run_workload();
+      "frame": run_frame();
+      "orders": run_orders();
+      "backpressure": run_backpressure();
+      "sleep": run_sleep();
+      "resets": run_resets();
+      "regs": run_regs();
+      "hdrcoll": run_hdrcoll();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("fbc_top_tb: lane %0d took %0d quads and gave %0d body beats", lane, accepted[lane], beats_taken[lane]);
+    end
+    $display("fbc_top_tb: %0d tiles drawn, %0d lines written back, %0d core cycles", draw_count, lines_seen, core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #200us;
+    $display("BENCH FAIL: watchdog at %0t", $realtime);
+    $finish;
+  end
+
+endmodule
