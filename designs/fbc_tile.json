@@ -13,21 +13,57 @@
     "rtl/fbc_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fbc_tile_tb",
-    "files": ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/fbc_ref_pkg.sv", "tb/fbc_tile_tb.sv"],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/fbc_ref_pkg.sv",
+      "tb/fbc_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=flat", "+test=worst", "+test=slots", "+test=backpressure", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=flat +seed=2",
+      "+test=worst +seed=3",
+      "+test=case5 +seed=4",
+      "+test=dr12 +seed=5",
+      "+test=slots +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=reset +seed=8",
+      "+test=mixed +seed=9",
+      "+test=mixed +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fbc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["flow/constraints/fbc_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "flow/constraints/fbc_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

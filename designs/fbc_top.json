@@ -56,14 +56,24 @@
   "bench": {
     "top": "fbc_top_tb",
     "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/fbc_ref_pkg.sv",
       "tb/fbc_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frame",
+      "+test=orders +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=sleep +seed=4",
+      "+test=resets +seed=5",
+      "+test=regs +seed=6",
+      "+test=hdrcoll +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -273,7 +273,7 @@ performs the access and raises ``reg_ack``, with ``reg_rdata`` valid while
      - RO, W1C
      - 0
      - bit 0 ``awake`` (RO), bit 1 ``asleep`` (RO), bit 2 ``rail_fault``
-       (W1C), bit 3 ``wake_timeout`` (W1C), bits 15:8 tiles out of reset (RO)
+       (W1C), bit 3 ``wake_timeout`` (W1C), bits 15:8 ``tiles_awake`` (RO), bit ``8 + t`` set while tile t is out of reset
    * - 0x03
      - ``SETTLE``
      - RW
@@ -319,10 +319,16 @@ coincide.
 
 Sleep. You raise ``pwr_sleep_req``. The lanes go on accepting quads under the
 slot rules until every slot is empty, no quad is valid, every credit is back,
-every body beat is sent and every header is in the cache. ``quadL_ready`` is
-low from the next cycle. The sequencer then clamps the tile outputs, stops the
+every body beat is sent and every header is in the cache, all in the same
+cycle and on every lane at once. ``quadL_ready`` is low on every lane from the
+next cycle. The sequencer then clamps the tile outputs, stops the
 tile clocks, asserts the tile resets and raises ``pwr_off_req``. It raises
 ``pwr_sleep_ack`` once it has seen ``pwr_good`` low.
+
+Once raised, ``pwr_off_req`` stays high until ``pwr_good`` has been seen low,
+even if ``pwr_sleep_req`` falls first, so that a rail that is already falling
+always completes its cycle. ``pwr_sleep_ack`` then rises as usual and the wake
+follows at once.
 
 Wake. You drop ``pwr_sleep_req``. The sequencer drops ``pwr_off_req`` and waits
 for ``pwr_good`` to rise and stay high for ``SETTLE`` cycles. It then restarts
@@ -353,8 +359,10 @@ Resets
        registers to their reset values. The sequencer starts clamped, with the
        tiles in reset and ``pwr_off_req`` low. Once ``pwr_good`` has been high
        for ``SETTLE`` cycles it restarts the tiles and opens the lanes, as on a
-       wake. While the reset is asserted ``quadL_ready``, ``bodyL_valid`` and
-       ``hdr_valid`` are low. A register access made during it is acknowledged
+       wake. Headers held in the cache are dropped, not written back. From the
+       fourth core clock edge after ``rst_core_n`` falls until the lanes are
+       opened again, ``quadL_ready``, ``bodyL_valid`` and ``hdr_valid`` are
+       low. A register access made during it is acknowledged
        after it ends, on the reset values.
    * - ``rst_reg_n`` alone
      - Resets the register-port handshake. ``reg_ack`` is low while it is
