@@ -31,7 +31,8 @@ second review of the plan. Every fix below is part of the specification.
      - The loop is held to 16 cycles, four in the top and at most twelve in the
        tile. The credit returns at the compactor's last read of the entry.
      - ``fbc_tile_tb +test=workload`` (12-cycle credit assertion),
-       ``fbc_top_tb +test=workload`` at ``ENTRIES`` = 4 and 5
+       ``fbc_top_tb +test=workload`` at the committed ``ENTRIES`` = 4, the
+       smallest accepted value
    * - DR-3
      - A subblock that ends mid-beat keeps its entry until later subblocks fill
        the beat. The loop reaches 21 cycles, and if the source pauses the last
@@ -39,14 +40,14 @@ second review of the plan. Every fix below is part of the specification.
      - major
      - Every subblock starts on a new beat (see R2-1), so its last beat leaves
        with its own strobes and never waits for a later subblock.
-     - ``fbc_tile_tb +test=gaps``, ``fbc_tile_tb +test=partial``
+     - ``fbc_tile_tb +test=flat``, ``fbc_tile_tb +test=dr12``
    * - DR-4
      - The field words with eight Y planes make 13 words in one cycle. A
        network built for nine words needs a fifth cycle, 25.6 pixels per clock.
      - major
      - The compactor takes 14 words a cycle into an accumulator of at least 24
        words (raised from 22 by R2-5).
-     - ``fbc_tile_tb +test=worstcase``, placed timing of the compactor loop in
+     - ``fbc_tile_tb +test=worst``, placed timing of the compactor loop in
        its run record
    * - DR-5
      - Tile A is open with 40 quads when ``pwr_sleep_req`` rises, and the next
@@ -115,7 +116,7 @@ second review of the plan. Every fix below is part of the specification.
      - minor
      - A one-beat output buffer follows the compactor, inside the 16-cycle
        transit budget.
-     - ``fbc_tile_tb +test=partial``
+     - ``fbc_tile_tb +test=dr12``
    * - R2-1
      - Two tiles are interleaved, each with a first subblock of 31 words and
        raw subblocks after it. With words packed across subblocks, each raw
