@@ -237,7 +237,7 @@ module fbc_tile_ctrl
       hdr_valid <= 1'b0;
       hdr_req <= 1'b0;
     end else begin
-      grant <= hdr_gnt;
+      grant <= hdr_gnt && !sending && !start_send;
       sending <= sending_next != 2'b00;
       send_beat <= start_send ? 2'd1 : send_beat + {1'b0, sending};
       hdr_valid <= start_send || sending;

@@ -27,6 +27,7 @@ tile_runs=(
   "+test=case5 +seed=4"
   "+test=dr12 +seed=5"
   "+test=slots +seed=6"
+  "+test=grants +seed=11"
   "+test=backpressure +seed=7"
   "+test=reset +seed=8"
   "+test=mixed +seed=9"

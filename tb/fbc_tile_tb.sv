@@ -14,6 +14,7 @@ module fbc_tile_tb;
   localparam int PENDING = 16;
   localparam int CREDIT_BOUND = 12;
   localparam int LATENCY_BOUND = 16;
+  localparam int HEADER_DELAY = 2;
 
   // clock from the period given by the run
   real period_ns = 0.888;
@@ -82,6 +83,9 @@ module fbc_tile_tb;
   bit ready_bursts = 1'b0;
   int burst_left = 0;
   int grant_delay_max = 0;
+  bit stray_grants = 1'b0;
+  int stray_grants_sent = 0;
+  int stray_grant_cycle = -100;
   int cycle_limit = 40000;
 
   // subblock program
@@ -254,7 +258,8 @@ module fbc_tile_tb;
           emit_tile(1, (t / 2) % 2, 0, 0);
         end
       end
-      "slots": begin
+      "slots", "grants": begin
+        stray_grants = test_name == "grants";
         for (int round = 0; round < 6; round++) begin
           for (int pair = 0; pair < 2; pair++) begin
             make_tile(0, FAMILY_MIXED);
@@ -538,21 +543,30 @@ module fbc_tile_tb;
     beats_taken++;
   endtask
 
-  // a whole header arrived
+  // a whole header arrived, which must be the oldest finished one
   task automatic take_header(input logic [HDR_W-1:0] header);
-    bit found;
-    found = 1'b0;
+    int oldest;
+    int found;
+    oldest = -1;
+    found = -1;
     for (int p = 0; p < PENDING; p++) begin
-      if (!found && pending_valid[p] && pending_header[p] == header) begin
-        pending_valid[p] = 1'b0;
-        found = 1'b1;
-      end
+      if (pending_valid[p] && (oldest < 0 || pending_since[p] < pending_since[oldest])) oldest = p;
     end
-    if (!found) begin
+    for (int p = 0; p < PENDING; p++) begin
+      if (found < 0 && pending_valid[p] && pending_header[p] == header) found = p;
+    end
+    if (oldest >= 0 && pending_header[oldest] == header) found = oldest;
+    if (found < 0) begin
       fail($sformatf("header %h matches no finished tile", header));
       for (int p = 0; p < PENDING; p++) begin
         if (pending_valid[p]) $display("  waiting header %h", pending_header[p]);
       end
+    end else begin
+      if (found != oldest) begin
+        fail($sformatf("header of tile %h (finished at cycle %0d) left before that of tile %h (finished at cycle %0d)",
+                       header[127:104], pending_since[found], pending_header[oldest][127:104], pending_since[oldest]));
+      end
+      pending_valid[found] = 1'b0;
     end
     headers_sent++;
   endtask
@@ -672,16 +686,21 @@ module fbc_tile_tb;
       case (header_state)
         0: if (hdr_valid) fail("hdr_valid without a grant");
         1: begin
+          header_wait++;
           if (hdr_valid) begin
+            if (header_wait != HEADER_DELAY + 1 && cycle - stray_grant_cycle <= 8) begin
+              fail($sformatf("header beat 0 at cycle %0d follows the grant at cycle %0d, which came inside the beats of the previous header and must be ignored",
+                             cycle, stray_grant_cycle));
+            end else if (header_wait != HEADER_DELAY + 1) begin
+              fail($sformatf("first header beat %0d cycles after the grant cycle, not %0d", header_wait - 1, HEADER_DELAY));
+            end
             header_seen[31:0] = hdr_data;
             header_beat = 1;
             header_state = 2;
-          end else begin
-            header_wait++;
-            if (header_wait > 4) begin
-              fail("no header beat within four cycles of the grant");
-              header_state = 0;
-            end
+          end else if (header_wait == HEADER_DELAY + 1) begin
+            fail($sformatf("no header beat %0d cycles after the grant cycle", HEADER_DELAY));
+          end else if (header_wait > HEADER_DELAY + 4) begin
+            header_state = 0;
           end
         end
         default: begin
@@ -737,6 +756,13 @@ module fbc_tile_tb;
       end else begin
         grant_countdown--;
       end
+    end else if (!in_reset && stray_grants && hdr_req && ungranted > 0 && header_state == 2
+                 && (header_beat == 1 || header_beat == 2) && $urandom_range(0, 2) == 0) begin
+      // A grant inside the beats of another header must be ignored, so a tile
+      // that took it would send beats with no grant and fail above.
+      hdr_gnt <= 1'b1;
+      stray_grants_sent++;
+      stray_grant_cycle = cycle + 1;
     end
 
     // body ready pattern, at random each cycle or held for bursts of up to 16 cycles
@@ -852,6 +878,10 @@ module fbc_tile_tb;
              subblocks_sent, beats_taken, headers_sent, resets_done, cycle);
     $display("fbc_tile_tb: worst credit delay %0d cycles, worst subblock transit %0d cycles",
              credit_worst, latency_worst);
+    if (stray_grants) begin
+      $display("fbc_tile_tb: %0d grants sent inside the beats of another header", stray_grants_sent);
+      if (stray_grants_sent == 0) fail("no grant was sent inside the beats of a header");
+    end
     if (resets_done > 0) begin
       $display("fbc_tile_tb: %0d of %0d resets followed by a subblock in the first cycle", first_cycle_sends, resets_done);
       if (first_cycle_sends == 0) fail("no subblock in the first cycle after a reset");

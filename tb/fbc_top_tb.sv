@@ -14,6 +14,8 @@ module fbc_top_tb;
   localparam int BODY_BEATS = 16384;
   localparam int REG_TIMEOUT = 600;
   localparam int OPEN_SLACK = 32;
+  localparam int PORT_DEPTH = 2;
+  localparam int LOG = 512;
   localparam logic [31:0] ID_VALUE = 32'h46424331;
 
   // register indices
@@ -154,6 +156,9 @@ module fbc_top_tb;
   bit draw_lost [DRAWS];
   family_t draw_family [DRAWS];
   bit draw_made [DRAWS];
+  logic [HDR_W-1:0] draw_header [DRAWS];
+  bit draw_waiting [DRAWS];
+  int draw_blocker [DRAWS][2];
   int draw_count = 0;
 
   // quad sources: draw and raster quad of each queued quad
@@ -164,7 +169,8 @@ module fbc_top_tb;
   int valid_percent [LANES];
   int ready_percent [LANES];
   int hdr_ready_percent = 100;
-  bit lane_hold_ready [LANES];
+  bit third_waiting [LANES];
+  int third_accepted [LANES];
 
   // body scoreboard: draws started on each lane, oldest first
   int active_draw [LANES][ACTIVE];
@@ -185,6 +191,16 @@ module fbc_top_tb;
   logic [HDR_LINE_W-1:0] writeback_line = '0;
   logic [3:0] writeback_strobes = '0;
   bit flush_window = 1'b0;
+  logic [HDR_W-1:0] writeback_data [4];
+
+  // every line written back, and the last header seen for each tile
+  logic [HDR_LINE_W-1:0] log_line [LOG];
+  logic [3:0] log_strobes [LOG];
+  logic [HDR_W-1:0] log_data [LOG][4];
+  int log_count = 0;
+  logic [HDR_W-1:0] written_header [logic [TILE_INDEX_W-1:0]];
+  logic [HDR_W-1:0] dropped_header [PENDING];
+  int dropped_count = 0;
 
   // stream stability
   bit body_was_waiting [LANES];
@@ -199,6 +215,16 @@ module fbc_top_tb;
   bit core_was_in_reset = 1'b1;
   int release_cycle = 0;
   bit drop_lost_beats = 1'b0;
+  bit core_quiet = 1'b0;
+
+  // drain: the cycle from which every lane's ready stayed low
+  int ready_low_since [LANES];
+  int drain_cycle = -1;
+  bit drain_quiet = 1'b0;
+  string drain_note = "";
+  bit quiet_last = 1'b0;
+  string quiet_last_note = "";
+  logic core_off_req_last = 1'b0;
 
   // register-domain state seen by the checks
   int reg_reset_edges = 0;
@@ -213,6 +239,8 @@ module fbc_top_tb;
   logic [REG_DATA_W-1:0] last_rdata = '0;
   logic last_sleep_ack = 1'b0;
   logic last_off_req = 1'b0;
+  bit off_good_low = 1'b0;
+  bit off_core_reset = 1'b0;
 
   // power sequencing settings, mirrored from the registers
   int settle_cycles = 256;
@@ -258,6 +286,8 @@ module fbc_top_tb;
     draw_next_beat[draw] = 0;
     draw_offset[draw] = 0;
     draw_lost[draw] = 1'b0;
+    draw_waiting[draw] = 1'b0;
+    draw_header[draw] = '0;
     return draw;
   endfunction
 
@@ -375,6 +405,7 @@ module fbc_top_tb;
     pending_valid[free] = 1'b1;
     pending_tile[free] = draw_tile[draw];
     pending_header[free] = tile_header(draw_tile[draw], sizes);
+    draw_header[draw] = pending_header[free];
     pending_order[free] = headers_made;
     headers_made++;
   endtask
@@ -436,6 +467,27 @@ module fbc_top_tb;
       return;
     end
 
+    // a tile drawn again follows the whole body of its earlier drawing
+    for (int a = 0; a < index; a++) begin
+      draw = active_draw[lane][a];
+      if (draw_tile[draw] == draw_tile[found]) begin
+        fail($sformatf("lane %0d beat %0d of a later drawing of tile %h before the earlier drawing finished (at its subblock %0d)",
+                       lane, draw_offset[found] + draw_next_beat[found], draw_tile[found], draw_next_sub[draw]));
+      end
+    end
+
+    // a tile that waited for a slot starts only after one of the two tiles before it was replayed in full
+    if (draw_waiting[found] && draw_next_sub[found] == 0 && draw_next_beat[found] == 0) begin
+      if (draw_next_sub[draw_blocker[found][0]] < 16 && draw_next_sub[draw_blocker[found][1]] < 16) begin
+        fail($sformatf("lane %0d first beat of tile %h, which waited for a slot, while tiles %h and %h are at subblocks %0d and %0d",
+                       lane, draw_tile[found], draw_tile[draw_blocker[found][0]], draw_tile[draw_blocker[found][1]],
+                       draw_next_sub[draw_blocker[found][0]], draw_next_sub[draw_blocker[found][1]]));
+      end else begin
+        $display("core cycle %0d: lane %0d first beat of tile %h, which waited for a slot, after a whole tile before it",
+                 core_cycle, lane, draw_tile[found]);
+      end
+    end
+
     // advance the draw, which keeps the lane until its subblock ends
     size = draw_size[found][draw_next_sub[found]];
     draw_next_beat[found]++;
@@ -470,6 +522,7 @@ module fbc_top_tb;
       writeback_strobes = '0;
     end
     writeback_beat = (beat + 1) % 4;
+    writeback_data[beat] = hdr_data;
 
     // a strobed beat holds the header of a finished draw
     if (hdr_strobe) begin
@@ -478,7 +531,13 @@ module fbc_top_tb;
       for (int p = 0; p < PENDING; p++) begin
         if (found < 0 && pending_valid[p] && pending_tile[p] == tile && pending_header[p] == hdr_data) found = p;
       end
-      if (found < 0) begin
+      written_header[tile] = hdr_data;
+      for (int d = 0; d < dropped_count; d++) begin
+        if (found < 0 && dropped_header[d] == hdr_data) found = -2 - d;
+      end
+      if (found <= -2) begin
+        fail($sformatf("header of tile %h finished before the core reset was written back after it", tile));
+      end else if (found < 0) begin
         fail($sformatf("header of tile %h written back with data %h, which matches no finished tile", tile, hdr_data));
         for (int p = 0; p < PENDING; p++) begin
           if (pending_valid[p] && pending_tile[p] == tile) $display("  finished: %h", pending_header[p]);
@@ -498,6 +557,10 @@ module fbc_top_tb;
     // a partial line leaves only on a flush or when another tag takes its set
     if (beat == 3) begin
       lines_seen++;
+      log_line[log_count % LOG] = line;
+      log_strobes[log_count % LOG] = writeback_strobes;
+      for (int b = 0; b < 4; b++) log_data[log_count % LOG][b] = writeback_data[b];
+      log_count++;
       if (writeback_strobes != 4'hf && !flush_window) begin
         justified = 1'b0;
         for (int p = 0; p < PENDING; p++) begin
@@ -520,7 +583,14 @@ module fbc_top_tb;
       queue_tail[lane] = queue_head[lane];
       body_was_waiting[lane] = 1'b0;
     end
-    for (int p = 0; p < PENDING; p++) pending_valid[p] = 1'b0;
+    dropped_count = 0;
+    for (int p = 0; p < PENDING; p++) begin
+      if (pending_valid[p]) begin
+        dropped_header[dropped_count] = pending_header[p];
+        dropped_count++;
+      end
+      pending_valid[p] = 1'b0;
+    end
     hdr_was_waiting = 1'b0;
     writeback_beat = 0;
     headers_made = 0;
@@ -531,32 +601,87 @@ module fbc_top_tb;
   // ---------------------------------------------------------------------------
   // core-domain checks and drivers
 
-  // The core reset reaches the port registers through the two-flop reset
-  // synchronizer, so ports are judged from the fourth core edge of a reset on.
+  // Ports must be low from the fourth core edge after rst_core_n falls. A check
+  // at edge n sees the cycle that ends there, so the rule is judged from the
+  // fifth edge on.
   localparam int RESET_GRACE = 4;
+
+  // judge the drain once pwr_off_req rises
+  task automatic check_drain();
+    bit same;
+    same = 1'b1;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (ready_low_since[lane] != ready_low_since[0]) same = 1'b0;
+    end
+    if (!same) begin
+      fail("pwr_off_req rose after the lanes closed in different cycles");
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("  lane %0d: quad_ready low since cycle %0d", lane, ready_low_since[lane]);
+      end
+    end else if (ready_low_since[0] < 0) begin
+      fail("pwr_off_req rose with quad_ready high");
+    end else if (drain_cycle != ready_low_since[0] || !drain_quiet) begin
+      fail($sformatf("every lane closed from cycle %0d, but in cycle %0d %s", ready_low_since[0], ready_low_since[0] - 1,
+                     drain_cycle != ready_low_since[0] ? "the bench saw no common fall" : drain_note));
+    end else begin
+      $display("core cycle %0d: pwr_off_req rose, every lane closed from cycle %0d", core_cycle, drain_cycle);
+    end
+  endtask
 
   always @(posedge clk_core) begin
     bit in_reset;
     bit waiting;
+    bit opened;
+    bit quiet;
+    bit all_fell;
+    string note;
     logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] payload;
     core_cycle++;
     in_reset = !rst_core_n;
     if (in_reset) core_reset_edges++;
     else core_reset_edges = 0;
 
+    // functional runs only: scan ports idle
+    if (scan_en !== 1'b0 || test_mode !== 1'b0) fail($sformatf("scan_en %b test_mode %b in a functional run", scan_en, test_mode));
+
+    // quiet from the fourth edge of a core reset until the lanes open again
+    if (in_reset && core_reset_edges > RESET_GRACE) core_quiet = 1'b1;
+    if (core_quiet && !in_reset) begin
+      opened = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) opened |= quad_ready[lane];
+      if (opened) core_quiet = 1'b0;
+    end
+    if (core_quiet) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (quad_ready[lane]) fail($sformatf("lane %0d quad_ready high in core reset", lane));
+        if (body_valid[lane]) fail($sformatf("lane %0d body_valid high after a core reset, before the lanes opened", lane));
+      end
+      if (hdr_valid) fail("hdr_valid high after a core reset, before the lanes opened");
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
 
       // quads: no transfer in reset, while closed or while the rail is off
       if (quad_valid[lane] && quad_ready[lane]) begin
-        if (in_reset && core_reset_edges >= RESET_GRACE) fail($sformatf("lane %0d quad accepted during core reset", lane));
+        if (in_reset && core_reset_edges > RESET_GRACE) fail($sformatf("lane %0d quad accepted during core reset", lane));
         else if (lanes_closed && !in_reset) fail($sformatf("lane %0d quad accepted while the lanes must be closed", lane));
         else if (pwr_off_req && power_checks) fail($sformatf("lane %0d quad accepted while pwr_off_req is high", lane));
-        else if (lane_hold_ready[lane]) fail($sformatf("lane %0d quad of a third tile accepted while both slots are in use", lane));
-        else if (!in_reset) accept_quad(lane);
+        else if (!in_reset) begin
+
+          // a third tile fills the port register and its skid entry, then waits
+          if (third_waiting[lane]) begin
+            if (third_accepted[lane] >= PORT_DEPTH) begin
+              fail($sformatf("lane %0d took a quad of tile %h while both slots are in use, beyond the %0d that its port register and skid entry hold",
+                             lane, quad_pos[lane][POS_W-1:6], PORT_DEPTH));
+            end
+            third_accepted[lane]++;
+          end
+          accept_quad(lane);
+        end
       end
       if (quad_valid[lane] && !quad_ready[lane] && !in_reset) stall_cycles[lane]++;
-      if (quad_ready[lane] && (core_reset_edges >= RESET_GRACE || (pwr_off_req && power_checks))) begin
-        fail($sformatf("lane %0d quad_ready high during reset or with the rail off", lane));
+      if (quad_ready[lane] && pwr_off_req && power_checks && !in_reset) begin
+        fail($sformatf("lane %0d quad_ready high with pwr_off_req high", lane));
       end
 
       // next quad, held until taken; junk is offered during a reset and dropped after it
@@ -577,10 +702,9 @@ module fbc_top_tb;
         end
       end
 
-      // bodies: no beat in reset or asleep, payload held until taken
+      // bodies: no beat asleep, payload held until taken
       payload = {body_addr[lane], body_strobe[lane], body_last[lane], body_data[lane]};
       if (in_reset) begin
-        if (body_valid[lane] && core_reset_edges >= RESET_GRACE) fail($sformatf("lane %0d body_valid during core reset", lane));
         body_was_waiting[lane] = 1'b0;
       end else begin
         if (body_valid[lane] && pwr_off_req && power_checks) fail($sformatf("lane %0d body_valid with pwr_off_req high", lane));
@@ -595,9 +719,8 @@ module fbc_top_tb;
       body_ready[lane] <= int'($urandom_range(0, 99)) < ready_percent[lane];
     end
 
-    // header lines: none in reset, payload held until taken
+    // header lines: payload held until taken
     if (in_reset) begin
-      if (hdr_valid && core_reset_edges >= RESET_GRACE) fail("hdr_valid during core reset");
       hdr_was_waiting = 1'b0;
     end else begin
       if (hdr_was_waiting) begin
@@ -610,6 +733,34 @@ module fbc_top_tb;
     end
     hdr_ready <= int'($urandom_range(0, 99)) < hdr_ready_percent;
     core_was_in_reset = in_reset;
+
+    // drain: note this cycle's state and whether every lane's ready fell at once
+    quiet = 1'b1;
+    note = "";
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (quad_valid[lane]) begin
+        quiet = 1'b0;
+        note = $sformatf("lane %0d offered a quad of tile %h", lane, quad_pos[lane][POS_W-1:6]);
+      end else if (active_count[lane] != 0) begin
+        quiet = 1'b0;
+        note = $sformatf("lane %0d still had tile %h open or its body beats out", lane, draw_tile[active_draw[lane][0]]);
+      end
+    end
+    all_fell = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (quad_ready[lane]) ready_low_since[lane] = -1;
+      else if (ready_low_since[lane] < 0) ready_low_since[lane] = core_cycle;
+      if (ready_low_since[lane] != core_cycle) all_fell = 1'b0;
+    end
+    if (all_fell) begin
+      drain_cycle = core_cycle;
+      drain_quiet = quiet_last;
+      drain_note = quiet_last_note;
+    end
+    quiet_last = quiet;
+    quiet_last_note = note;
+    if (power_checks && !in_reset && pwr_off_req && !core_off_req_last && pwr_sleep_req) check_drain();
+    core_off_req_last = pwr_off_req;
   end
 
   // ---------------------------------------------------------------------------
@@ -633,14 +784,18 @@ module fbc_top_tb;
     // power handshake, once the first core reset has reached its synchronizers
     if (!pwr_good) good_low_seen = 1'b1;
     if (power_checks && pwr_sleep_ack && !last_sleep_ack && !good_low_seen) fail("pwr_sleep_ack rose before pwr_good was seen low");
-    if (power_checks && pwr_off_req && !last_off_req) begin
-      if (!pwr_sleep_req) fail("pwr_off_req rose without pwr_sleep_req");
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (active_count[lane] != 0 || queue_tail[lane] != queue_head[lane]) begin
-          fail($sformatf("pwr_off_req rose with work left on lane %0d: %0d quads queued, %0d tiles open, valid %0d",
-                         lane, queue_head[lane] - queue_tail[lane], active_count[lane], quad_valid[lane]));
-        end
-      end
+    if (power_checks && pwr_off_req && !last_off_req && !pwr_sleep_req) fail("pwr_off_req rose without pwr_sleep_req");
+
+    // once raised, pwr_off_req holds until pwr_good is seen low, and falls only with pwr_sleep_ack high
+    if (pwr_off_req && !last_off_req) begin
+      off_good_low = 1'b0;
+      off_core_reset = 1'b0;
+    end
+    if (pwr_off_req && !pwr_good) off_good_low = 1'b1;
+    if (!rst_core_n) off_core_reset = 1'b1;
+    if (power_checks && last_off_req && !pwr_off_req && !off_core_reset) begin
+      if (!off_good_low) fail($sformatf("pwr_off_req fell before pwr_good was seen low (pwr_sleep_req %0d)", pwr_sleep_req));
+      else if (!pwr_sleep_ack) fail("pwr_off_req fell while pwr_sleep_ack was low");
     end
     if (power_checks && hold_sleep_ack && !pwr_sleep_ack) fail("pwr_sleep_ack dropped before the lanes opened");
     if (freeze_power && (pwr_off_req != frozen_off_req || pwr_sleep_ack != frozen_sleep_ack)) begin
@@ -954,8 +1109,8 @@ module fbc_top_tb;
     for (int lane = 0; lane < LANES; lane++) push_draw(new_draw(lane, tile_at(lane, row), family), ORDER_RANDOM);
   endtask
 
-  // flush the header cache once every finished header is in it, and check that all came out
-  task automatic flush_and_check();
+  // poll HEADERS until every finished header is in the cache
+  task automatic wait_headers();
     logic [31:0] value;
     int polls;
     polls = 0;
@@ -963,6 +1118,13 @@ module fbc_top_tb;
       reg_read(REG_HEADERS, value);
       if (++polls > 100) abort($sformatf("HEADERS stays at %0d with %0d headers made", value, headers_made));
     end while (value != headers_made);
+  endtask
+
+  // flush the header cache once every finished header is in it, and check that all came out
+  task automatic flush_and_check();
+    logic [31:0] value;
+    int polls;
+    wait_headers();
     flush_window = 1'b1;
     reg_write(REG_CONTROL, 32'h1);
     polls = 0;
@@ -1142,16 +1304,31 @@ module fbc_top_tb;
     if (headers_made != 256 + 8) fail($sformatf("%0d headers made in the frame run", headers_made));
   endtask
 
+  // the last header written back for a tile must be that of the given draw
+  task automatic expect_written(input int draw, input string what);
+    logic [TILE_INDEX_W-1:0] tile;
+    tile = draw_tile[draw];
+    if (!written_header.exists(tile)) begin
+      fail($sformatf("%s: no header of tile %h written back", what, tile));
+    end else if (written_header[tile] != draw_header[draw]) begin
+      fail($sformatf("%s: last header of tile %h written back is %h, expected %h from its later drawing",
+                     what, tile, written_header[tile], draw_header[draw]));
+    end
+  endtask
+
   // legal quad orders
   task automatic run_orders();
     int first;
     int second;
     int third;
     int first_order [64];
+    int second_order [64];
     int third_order [64];
     int start;
     int quads_start;
     int stalls_start [LANES];
+    int later [LANES];
+    int blocker [LANES][2];
     real pixels_per_cycle;
 
     // the deadlock case on lane 3: 32 quads of A, all of B, the first of C, then the rest
@@ -1165,10 +1342,23 @@ module fbc_top_tb;
     push_quads(third, third_order, 0, 0);
     push_quads(first, first_order, 32, 63);
     push_quads(third, third_order, 1, 63);
+
+    // the lane model's trace on lane 5: subblock 1 of A, all of B, one quad of C, then the rest
+    first = new_draw(5, tile_at(5, 0), FAMILY_MIXED);
+    second = new_draw(5, tile_at(13, 0), FAMILY_MIXED);
+    third = new_draw(5, tile_at(5, 1), FAMILY_MIXED);
+    quad_order(ORDER_SUBBLOCK, first_order);
+    quad_order(ORDER_RANDOM, third_order);
+    push_quads(first, first_order, 4, 7);
+    push_draw(second, ORDER_RANDOM);
+    push_quads(third, third_order, 0, 0);
+    push_quads(first, first_order, 0, 3);
+    push_quads(first, first_order, 8, 63);
+    push_quads(third, third_order, 1, 63);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane != 3) push_draw(new_draw(lane, tile_at(lane, 0), FAMILY_MIXED), ORDER_RANDOM);
+      if (lane != 3 && lane != 5) push_draw(new_draw(lane, tile_at(lane, 0), FAMILY_MIXED), ORDER_RANDOM);
     end
-    drain(3000, "order with a closed tile between two open ones");
+    drain(3000, "orders with a closed tile between two open ones");
 
     // tiles interleaved by subblock on every lane, at full rate
     for (int pair = 0; pair < 8; pair++) begin
@@ -1200,25 +1390,55 @@ module fbc_top_tb;
     end
     drain(4000, "tile drawn twice");
 
-    // a third tile waits while the bodies of the first two are held
+    // A drawn in full, B opened, then A drawn again: two encodings of A in order
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = new_draw(lane, tile_at(lane, 22), FAMILY_FLAT);
+      second = new_draw(lane, tile_at(lane + 8, 22), FAMILY_MIXED);
+      later[lane] = new_draw(lane, tile_at(lane, 22), FAMILY_NOISE);
+      quad_order(ORDER_RANDOM, second_order);
+      push_draw(first, ORDER_RANDOM);
+      push_quads(second, second_order, 0, 3);
+      push_draw(later[lane], ORDER_RANDOM);
+      push_quads(second, second_order, 4, 63);
+    end
+    drain(4000, "a tile drawn again while another is open");
+
+    // a third tile fills the port register and its skid entry while the bodies of the first two are held
     for (int lane = 0; lane < LANES; lane += 3) begin
       ready_percent[lane] = 0;
-      push_draw(new_draw(lane, tile_at(lane, 24), FAMILY_NOISE), ORDER_SUBBLOCK);
-      push_draw(new_draw(lane, tile_at(lane, 25), FAMILY_NOISE), ORDER_SUBBLOCK);
+      blocker[lane][0] = new_draw(lane, tile_at(lane, 24), FAMILY_NOISE);
+      blocker[lane][1] = new_draw(lane, tile_at(lane, 25), FAMILY_NOISE);
+      push_draw(blocker[lane][0], ORDER_SUBBLOCK);
+      push_draw(blocker[lane][1], ORDER_SUBBLOCK);
     end
     core_cycles(400);
     for (int lane = 0; lane < LANES; lane += 3) begin
       if (queue_tail[lane] != queue_head[lane]) fail($sformatf("lane %0d did not take two whole tiles while its bodies were held", lane));
-      lane_hold_ready[lane] = 1'b1;
-      push_draw(new_draw(lane, tile_at(lane, 26), FAMILY_NOISE), ORDER_RANDOM);
+      third = new_draw(lane, tile_at(lane, 26), FAMILY_NOISE);
+      draw_waiting[third] = 1'b1;
+      draw_blocker[third][0] = blocker[lane][0];
+      draw_blocker[third][1] = blocker[lane][1];
+      third_accepted[lane] = 0;
+      third_waiting[lane] = 1'b1;
+      push_draw(third, ORDER_RANDOM);
     end
+
+    // No subblock buffer entry frees while the bodies are held, so neither
+    // slot can be released and the stall must last the whole hold.
     core_cycles(300);
     for (int lane = 0; lane < LANES; lane += 3) begin
-      lane_hold_ready[lane] = 1'b0;
+      $display("core cycle %0d: lane %0d took %0d quads of the third tile while both slots were in use", core_cycle, lane,
+               third_accepted[lane]);
+      if (third_accepted[lane] != PORT_DEPTH) begin
+        fail($sformatf("lane %0d took %0d quads of a third tile while both slots were in use, expected %0d (port register and skid entry)",
+                       lane, third_accepted[lane], PORT_DEPTH));
+      end
+      third_waiting[lane] = 1'b0;
       ready_percent[lane] = 100;
     end
     drain(4000, "third tile waiting for a slot");
     flush_and_check();
+    for (int lane = 0; lane < LANES; lane++) expect_written(later[lane], "tile drawn again while another was open");
   endtask
 
   // random traffic with random ready on every stream
@@ -1284,30 +1504,33 @@ module fbc_top_tb;
     traffic_round(4, FAMILY_MIXED);
     drain(4000, "traffic after the wake");
 
-    // early wake: the request drops before the rail falls, so the sequencer needs a rising edge
+    // early wake: the request drops after pwr_off_req rose, which then holds until the rail has fallen
     traffic_round(5, FAMILY_MIXED);
     set_sleep_req(1'b1);
     good_low_seen = 1'b0;
     command(OP_WAIT_OFF_REQ, 1, 4000, "pwr_off_req never rose");
     lanes_closed = 1'b1;
     set_sleep_req(1'b0);
-    reg_cycles(40);
-    if (pwr_off_req) begin
-      fail("pwr_off_req still high 40 register cycles after the early wake; the run goes on with the rail falling");
-      set_good(1'b0);
-      command(OP_WAIT_OFF_REQ, 0, 200, "pwr_off_req still high after the rail fell");
-    end
     traffic_round(6, FAMILY_MIXED);
-    reg_expect(REG_STATUS, 32'h0, 32'h0000_0009);
+    reg_cycles(20);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_ff01);
     core_cycles(3 * restart_cycles());
-    if (pwr_sleep_ack && pwr_good) fail("pwr_sleep_ack without pwr_good falling");
-    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_0009);
+    $display("core cycle %0d: %0d core cycles after the early wake, pwr_off_req %0d pwr_sleep_ack %0d", core_cycle,
+             3 * restart_cycles(), pwr_off_req, pwr_sleep_ack);
+    if (!pwr_off_req) fail("pwr_off_req low after an early wake with pwr_good never low");
+    if (pwr_sleep_ack) fail("pwr_sleep_ack high after an early wake with pwr_good never low");
+
+    // the rail falls: the acknowledge, then the wake at once
     set_good(1'b0);
+    command(OP_WAIT_SLEEP_ACK, 1, 200, "pwr_sleep_ack never rose after pwr_good fell");
+    command(OP_WAIT_OFF_REQ, 0, 40, "pwr_off_req still high after pwr_sleep_ack rose with pwr_sleep_req low");
     reg_cycles(4);
+    hold_sleep_ack = 1'b1;
     rail_up(rise);
     expect_open(rise, "pwr_good fell and rose after an early wake");
+    hold_sleep_ack = 1'b0;
+    command(OP_WAIT_SLEEP_ACK, 0, 40, "pwr_sleep_ack still high after the lanes opened");
     drain(4000, "traffic after the early wake");
-    reg_write(REG_STATUS, 32'h0000_0008);
     reg_expect(REG_STATUS, 32'h0000_ff01, 32'h0000_ff0f);
 
     // the rail fails while awake: clamps close at once and the tiles restart
@@ -1340,8 +1563,11 @@ module fbc_top_tb;
     logic [31:0] value;
     int rise;
 
-    // the core reset alone in mid-traffic, with a register read made during it
+    // the core reset alone in mid-traffic, with a partial line in the cache and a register read made during it
     program_timing(60, 4, 6);
+    for (int lane = 0; lane < 2; lane++) push_draw(new_draw(lane, tile_at(lane + 40, 9), FAMILY_FLAT), ORDER_RANDOM);
+    drain(3000, "a partial line before the core reset");
+    wait_headers();
     for (int row = 0; row < 3; row++) traffic_round(row, FAMILY_MIXED);
     core_cycles(250);
     reg_post(1'b0, REG_SETTLE, '0);
@@ -1612,6 +1838,188 @@ module fbc_top_tb;
     flush_window = 1'b0;
     drain(6000, "traffic around a flush");
     flush_and_check();
+
+    // the header-cache model's traces
+    case_drawn_twice();
+    case_refill_after_eviction(9);
+    for (int k = 0; k < 4; k++) case_eviction_data(17 + k, 5 * (1 << k));
+    case_flush_after_grant(40);
+  endtask
+
+  // the single write-back of a line since a log mark, with its strobes and headers
+  task automatic expect_line(input int mark, input string what, input logic [HDR_LINE_W-1:0] line,
+                             input logic [3:0] strobes, input logic [HDR_W-1:0] headers [4], output int entry);
+    int count;
+    count = 0;
+    entry = -1;
+    for (int k = mark; k < log_count; k++) begin
+      if (log_line[k % LOG] == line) begin
+        count++;
+        if (entry < 0) entry = k;
+      end
+    end
+    if (count != 1) fail($sformatf("%s: line %h written back %0d times, expected once", what, line, count));
+    if (entry >= 0) begin
+      $display("core cycle %0d: %s, line %h written back with strobes %b", core_cycle, what, line, log_strobes[entry % LOG]);
+      if (log_strobes[entry % LOG] != strobes) begin
+        fail($sformatf("%s: line %h written back with strobes %b, expected %b", what, line, log_strobes[entry % LOG], strobes));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (strobes[b] && log_data[entry % LOG][b] != headers[b]) begin
+          fail($sformatf("%s: line %h beat %0d carries %h, expected %h", what, line, b, log_data[entry % LOG][b], headers[b]));
+        end
+      end
+    end
+  endtask
+
+  // the same tile drawn twice at once with other pixels: the cache keeps the later header
+  task automatic case_drawn_twice();
+    int first [2];
+    int second [2];
+    int mark;
+    int entry;
+    logic [HDR_W-1:0] headers [4];
+    mark = log_count;
+    for (int k = 0; k < 2; k++) begin
+      first[k] = new_draw(5 + k, tile_at(4 * (23 + k) + 2, 74), k == 0 ? FAMILY_FLAT : FAMILY_NOISE);
+      second[k] = new_draw(5 + k, tile_at(4 * (23 + k) + 2, 74), k == 0 ? FAMILY_NOISE : FAMILY_FLAT);
+      push_draw(first[k], ORDER_RANDOM);
+      push_draw(second[k], ORDER_RANDOM);
+    end
+    drain(3000, "a tile drawn twice at once");
+    flush_and_check();
+    for (int k = 0; k < 2; k++) begin
+      headers = '{'0, '0, draw_header[second[k]], '0};
+      expect_line(mark, "tile drawn twice at once", draw_tile[second[k]][TILE_INDEX_W-1:2], 4'b0100, headers, entry);
+    end
+  endtask
+
+  // X at place 0, then Y at place 1 of another tag while hdr_ready is low, then a header of Y's line at place 0
+  task automatic case_refill_after_eviction(input int set);
+    int older;
+    int evicting;
+    int refill;
+    int mark;
+    int first_entry;
+    int second_entry;
+    logic [HDR_W-1:0] headers [4];
+    older = new_draw(0, tile_at(4 * set, 70), FAMILY_MIXED);
+    evicting = new_draw(1, tile_at(4 * set + 1, 71), FAMILY_MIXED);
+    refill = new_draw(2, tile_at(4 * set, 71), FAMILY_MIXED);
+    mark = log_count;
+    push_draw(older, ORDER_RANDOM);
+    drain(3000, "header X at place 0");
+    wait_headers();
+    hdr_ready_percent = 0;
+    push_draw(evicting, ORDER_RANDOM);
+    drain(3000, "header Y of another tag at place 1");
+    core_cycles(40);
+    push_draw(refill, ORDER_RANDOM);
+    drain(3000, "a header of the line of Y at place 0");
+    core_cycles(40);
+    hdr_ready_percent = 100;
+    flush_and_check();
+    headers = '{draw_header[older], '0, '0, '0};
+    expect_line(mark, "line evicted while hdr_ready was low", draw_tile[older][TILE_INDEX_W-1:2], 4'b0001, headers, first_entry);
+    headers = '{draw_header[refill], draw_header[evicting], '0, '0};
+    expect_line(mark, "line filled again after the eviction", draw_tile[evicting][TILE_INDEX_W-1:2], 4'b0011, headers,
+                second_entry);
+    if (first_entry >= 0 && second_entry >= 0 && second_entry < first_entry) begin
+      fail("the evicting line was written back before the line it evicted");
+    end
+  endtask
+
+  // X at place 1, then Y of another tag at place 1 with hdr_ready low for a while
+  task automatic case_eviction_data(input int set, input int hold);
+    int older;
+    int evicting;
+    int mark;
+    int entry;
+    logic [HDR_W-1:0] headers [4];
+    older = new_draw(3, tile_at(4 * set + 1, 72), FAMILY_MIXED);
+    evicting = new_draw(4, tile_at(4 * set + 1, 73), FAMILY_MIXED);
+    mark = log_count;
+    push_draw(older, ORDER_RANDOM);
+    drain(3000, "header X at place 1");
+    wait_headers();
+    hdr_ready_percent = 0;
+    push_draw(evicting, ORDER_RANDOM);
+    drain(3000, "header Y of another tag at place 1");
+    core_cycles(hold);
+    hdr_ready_percent = 100;
+    flush_and_check();
+    headers = '{'0, draw_header[older], '0, '0};
+    expect_line(mark, $sformatf("line evicted with hdr_ready low %0d cycles after the body", hold),
+                draw_tile[older][TILE_INDEX_W-1:2], 4'b0010, headers, entry);
+    headers = '{'0, draw_header[evicting], '0, '0};
+    expect_line(mark, "evicting line", draw_tile[evicting][TILE_INDEX_W-1:2], 4'b0010, headers, entry);
+  endtask
+
+  // a flush written at a sweep of delays after the last quad of a tile, so that one lands just after the header's grant
+  task automatic case_flush_after_grant(input int steps);
+    int stuck;
+    int tile_draw;
+    int polls;
+    int counted;
+    int held;
+    bit waiting;
+    logic [31:0] inserted;
+    logic [31:0] value;
+    string outcomes;
+    counted = 0;
+    held = 0;
+    outcomes = "";
+    for (int step = 0; step < steps; step++) begin
+
+      // a line that the flush stalls on while hdr_ready is low
+      stuck = new_draw(7, tile_at(4 * 40 + 3, 80 + step), FAMILY_FLAT);
+      push_draw(stuck, ORDER_RANDOM);
+      drain(3000, "a line for the flush to stall on");
+      wait_headers();
+      hdr_ready_percent = 0;
+
+      // a header of an empty set, and the flush some cycles after the tile's last quad
+      tile_draw = new_draw(0, tile_at(step % 4, 80 + step), FAMILY_FLAT);
+      push_draw(tile_draw, ORDER_SUBBLOCK);
+      command(OP_WAIT_RECEIVED, tile_draw, 64, "");
+      core_cycles(step);
+      flush_window = 1'b1;
+      reg_write(REG_CONTROL, 32'h1);
+      reg_read(REG_HEADERS, inserted);
+      hdr_ready_percent = 100;
+      polls = 0;
+      do begin
+        reg_read(REG_CONTROL, value);
+        if (++polls > 200) abort("CONTROL.flush never cleared");
+      end while (value[0]);
+      flush_window = 1'b0;
+
+      // A header counted while the flush stalled was in the cache before the
+      // flush ended, so that flush must have written its line back.
+      waiting = 1'b0;
+      for (int p = 0; p < PENDING; p++) begin
+        if (pending_valid[p] && pending_header[p] == draw_header[stuck]) begin
+          fail($sformatf("header of tile %h was in the cache before the flush but not written back by it", draw_tile[stuck]));
+        end
+        if (pending_valid[p] && pending_header[p] == draw_header[tile_draw]) waiting = 1'b1;
+      end
+      if (inserted == headers_made) begin
+        counted++;
+        outcomes = {outcomes, waiting ? "x" : "c"};
+        if (waiting) begin
+          fail($sformatf("flush %0d cycles after the last quad: header of tile %h was counted in HEADERS during the flush, but its line was not written back before CONTROL.flush read 0",
+                         step, draw_tile[tile_draw]));
+        end
+      end else begin
+        held++;
+        outcomes = {outcomes, "h"};
+      end
+      drain(3000, "the tile around the flush");
+      flush_and_check();
+    end
+    $display("core cycle %0d: flush after a grant, header counted during the flush in %0d of %0d steps, held in %0d",
+             core_cycle, counted, steps, held);
+    $display("  by step (h held, c counted and written back, x counted and left): %s", outcomes);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1627,7 +2035,9 @@ module fbc_top_tb;
       queue_tail[lane] = 0;
       valid_percent[lane] = 100;
       ready_percent[lane] = 100;
-      lane_hold_ready[lane] = 1'b0;
+      third_waiting[lane] = 1'b0;
+      third_accepted[lane] = 0;
+      ready_low_since[lane] = -1;
       active_count[lane] = 0;
       lane_mid[lane] = -1;
       accepted[lane] = 0;
