@@ -32,7 +32,12 @@ module fbc_hdr_cache
   output logic                             hdr_last
 );
 
-  localparam int FIFO_DEPTH = 2;
+  // Hold three headers. A header has its place from the grant until the
+  // engine takes it, up to 18 cycles from the far columns, and two places
+  // carried fewer than the eight headers that the tiles finish in 64 cycles.
+  localparam int FIFO_DEPTH = 3;
+  localparam int POINTER_W = $clog2(FIFO_DEPTH);
+  localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
   localparam int QUEUE_W = HDR_W + HDR_ADDR_W + 2;
   localparam logic [5:0] LAST_SET = 6'd63;
 
@@ -42,7 +47,8 @@ module fbc_hdr_cache
     DECIDE,
     WRITEBACK,
     FINISH,
-    FLUSH_END
+    FLUSH_END,
+    SWEEP
   } state_t;
 
   // deserializer and header FIFO
@@ -52,9 +58,9 @@ module fbc_hdr_cache
   logic                    header_push;
   logic [LANES-1:0]        lane_done;
   logic [FIFO_DEPTH-1:0][HDR_W-1:0] fifo_entry;
-  logic                    fill;
-  logic                    head;
-  logic [1:0]              stored;
+  logic [POINTER_W-1:0]    fill;
+  logic [POINTER_W-1:0]    head;
+  logic [COUNT_W-1:0]      stored;
   logic                    pop;
   logic                    outstanding;
   logic [HDR_W-1:0]        header;
@@ -124,7 +130,7 @@ module fbc_hdr_cache
     .lane_request (lane_request),
     .lane_done    (lane_done),
     .stored       (stored),
-    .hold         (flushing || tiles_clamped),
+    .hold         (flushing || tiles_clamped || state == SWEEP),
     .clear        (tiles_clamped),
     .lane_grant   (lane_grant),
     .outstanding  (outstanding)
@@ -162,7 +168,7 @@ module fbc_hdr_cache
 
       fbc_icg u_quarter_icg (
         .clk         (clk),
-        .enable      (beat_in && fill == 1'(entry) && beat_count == 2'(quarter)),
+        .enable      (beat_in && fill == POINTER_W'(entry) && beat_count == 2'(quarter)),
         .test_enable (test_enable),
         .gated_clk   (quarter_clk)
       );
@@ -177,17 +183,17 @@ module fbc_hdr_cache
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 1'b0;
-      head <= 1'b0;
-      stored <= 2'd0;
+      fill <= '0;
+      head <= '0;
+      stored <= '0;
     end else begin
       if (header_push) begin
-        fill <= !fill;
+        fill <= fill == POINTER_W'(FIFO_DEPTH - 1) ? '0 : fill + 1'b1;
       end
       if (pop) begin
-        head <= !head;
+        head <= head == POINTER_W'(FIFO_DEPTH - 1) ? '0 : head + 1'b1;
       end
-      stored <= stored + 2'(header_push) - 2'(pop);
+      stored <= stored + COUNT_W'(header_push) - COUNT_W'(pop);
     end
   end
 
@@ -207,8 +213,8 @@ module fbc_hdr_cache
   assign from_ram = wb_strobe[wb_place] && !use_header;
   assign space = !queue_valid[1] || (!queue_valid[2] && !beat_valid);
   assign issue = state == WRITEBACK && space;
-  assign flush_ready = flushing && !outstanding && stored == 2'd0 && beat_count == 2'd0;
-  assign start = state == IDLE && (flush_ready || stored != 2'd0);
+  assign flush_ready = flushing && !outstanding && stored == '0 && beat_count == 2'd0;
+  assign start = state == IDLE && (flush_ready || stored != '0);
   assign flush_advance = (state == DECIDE && op_flush && !line_valid) || (state == FINISH && op_flush);
 
   // SRAM controls
@@ -222,6 +228,10 @@ module fbc_hdr_cache
     pop = 1'b0;
     header_inserted = 1'b0;
     case (state)
+      SWEEP: begin
+        tag_enable = 1'b1;
+        tag_write = 1'b1;
+      end
       IDLE: begin
         tag_enable = start;
       end
@@ -266,12 +276,20 @@ module fbc_hdr_cache
   // engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= SWEEP;
       op_flush <= 1'b0;
       flushing <= 1'b0;
       flush_set <= '0;
     end else begin
       case (state)
+        SWEEP: begin
+          // Write every tag word invalid after a core reset, because the tag
+          // SRAM has no reset. The arbiter grants nothing until then.
+          flush_set <= flush_set + 6'd1;
+          if (flush_set == LAST_SET) begin
+            state <= IDLE;
+          end
+        end
         IDLE: begin
           if (start) begin
             op_flush <= flush_ready;
@@ -328,7 +346,7 @@ module fbc_hdr_cache
       op_set <= flush_set;
       op_place <= 2'd0;
       op_tag <= '0;
-    end else if (state == IDLE && stored != 2'd0) begin
+    end else if (state == IDLE && stored != '0) begin
       op_set <= header_index[7:2];
       op_place <= header_index[1:0];
       op_tag <= header_index[TILE_INDEX_W-1:8];
@@ -356,8 +374,17 @@ module fbc_hdr_cache
     end
   end
 
-  // Read the tag in the cycle that an operation starts
-  assign tag_address = state == IDLE ? (flush_ready ? flush_set : header_index[7:2]) : op_set;
+  // Read the tag in the cycle that an operation starts. The sweep after a
+  // core reset walks the sets with the flush counter.
+  always_comb begin
+    if (state == SWEEP) begin
+      tag_address = flush_set;
+    end else if (state == IDLE) begin
+      tag_address = flush_ready ? flush_set : header_index[7:2];
+    end else begin
+      tag_address = op_set;
+    end
+  end
 
   // SRAMs
   fbc_sram_64x21 u_tag_ram (
@@ -469,6 +496,6 @@ module fbc_hdr_cache
   assign hdr_valid = queue_valid[0];
   assign {hdr_data, hdr_addr, hdr_strobe, hdr_last} = queue_entry[0];
 
-  assign idle = !outstanding && stored == 2'd0 && beat_count == 2'd0 && (state == IDLE || op_flush);
+  assign idle = !outstanding && stored == '0 && beat_count == 2'd0 && (state == IDLE || op_flush);
 
 endmodule

@@ -43,17 +43,15 @@ module fbc_lane
 
   // sequencer
   input  logic                      lane_open,
-  input  logic                      drain,
   input  logic                      credit_load,
   input  logic                      tile_clamped,
   input  logic                      tile_reset_n,
-  output logic                      drained
+  output logic                      empty
 );
 
   localparam logic [2:0] CREDITS = 3'(ENTRIES);
 
   // quad port slice
-  logic                    accept;
   logic                    head_valid;
   logic                    head_take;
   logic [BEAT_W-1:0]       head_data;
@@ -108,8 +106,6 @@ module fbc_lane
   logic       body_busy;
   logic       tile_idle_seen;
   logic       lane_empty;
-  logic       closed;
-  logic       closed_next;
 
   fbc_skid #(
     .WIDTH (POS_W + BEAT_W)
@@ -117,7 +113,7 @@ module fbc_lane
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .accept      (accept),
+    .accept      (lane_open),
     .in_valid    (quad_valid),
     .in_ready    (quad_ready),
     .in_data     ({quad_pos, quad_data}),
@@ -152,6 +148,7 @@ module fbc_lane
     logic [4:0]              next;
     logic                    opened;
     logic                    written;
+    logic [3:0]              arriving;
     logic                    released;
     logic                    picked;
 
@@ -205,7 +202,14 @@ module fbc_lane
     assign slot_present[s] = present;
     assign slot_next[s] = next;
     assign slot_match[s] = busy && !full && (tile == head_tile);
-    assign slot_group[s] = present[{next[3:0], 2'b00} +: 4];
+
+    // Count the quad written in this cycle as present, so that the subblock
+    // it completes is picked at once. Without the cycle saved, a slot freed
+    // by two tiles interleaved to their last subblocks came one cycle after
+    // the next tile's first quad.
+    assign arriving = (head_take && write_slot == 1'(s) && head_sub == next[3:0]) ? (4'b0001 << head_quad)
+                                                                                  : 4'b0000;
+    assign slot_group[s] = present[{next[3:0], 2'b00} +: 4] | arriving;
     assign slot_ready[s] = busy && !next[4] && (&slot_group[s]);
   end
 
@@ -371,24 +375,21 @@ module fbc_lane
     .busy        (body_busy)
   );
 
-  // Close the port once the lane is empty while draining. A quad taken in
-  // the closing cycle makes it reopen, so no open tile is left stranded.
+  // Report an empty lane for the sequencer's drain, which closes every lane
+  // at once. A quad offered at the port counts as work.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_idle_seen <= 1'b0;
-      closed <= 1'b0;
-      drained <= 1'b0;
+      empty <= 1'b0;
     end else begin
       tile_idle_seen <= tile_idle;
-      closed <= closed_next;
-      drained <= closed && lane_empty;
+      empty <= lane_empty;
     end
   end
 
-  assign lane_empty = !(|slot_busy) && !quad_busy && !read_active && !mid_active && !sb_valid
+  assign lane_empty = !quad_valid && !quad_busy && !(|slot_busy)
+                      && !read_active && !mid_active && !sb_valid
                       && credit_count == CREDITS && !credit_return && !body_busy && tile_idle_seen
                       && !header_busy;
-  assign closed_next = drain && lane_empty;
-  assign accept = lane_open && !closed_next;
 
 endmodule

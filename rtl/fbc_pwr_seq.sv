@@ -19,14 +19,13 @@ module fbc_pwr_seq
   input  logic [15:0]      wake_timeout,
 
   // lanes and header cache
-  input  logic             lanes_drained,
+  input  logic             lanes_empty,
   input  logic             headers_idle,
   output logic             lanes_open,
-  output logic             drain,
   output logic             credit_load,
 
-  // tiles
-  output logic             clamp_enable,
+  // tiles, one clamp enable for each lane
+  output logic [LANES-1:0] clamp_enable,
   output logic [LANES-1:0] tile_clock_enable,
   output logic [LANES-1:0] tile_reset_n,
 
@@ -43,6 +42,7 @@ module fbc_pwr_seq
     TILE_STAGGER,
     OPEN,
     DRAIN,
+    CLOSE,
     CLOCKS_OFF,
     RESETS_ON,
     POWER_OFF,
@@ -58,23 +58,28 @@ module fbc_pwr_seq
   logic        timeout_flagged;
   logic        tiles_powered;
   logic        settled;
+  logic        drained;
 
   // Tiles have power from the first restart until the clamps close again
-  assign tiles_powered = state == TILE_HOLD || state == TILE_STAGGER || state == OPEN || state == DRAIN;
+  assign tiles_powered = state == TILE_HOLD || state == TILE_STAGGER || state == OPEN || state == DRAIN
+                         || state == CLOSE;
   assign settled = power_good && count >= settle_cycles;
-  assign awake = state == OPEN || state == DRAIN;
+  assign drained = lanes_empty && headers_idle;
+  assign awake = state == OPEN || state == DRAIN || state == CLOSE;
   assign asleep = state == ASLEEP || state == WAKE_WAIT;
 
+  // Mark these flops kept, so that synthesis does not merge the eight clamp
+  // enable copies. Each copy is placed beside its own lane's clamps.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RESTART;
       count <= '0;
       tile_index <= '0;
-      clamp_enable <= 1'b1;
+      clamp_enable <= '1;
       tile_clock_enable <= '0;
       tile_reset_n <= '0;
       lanes_open <= 1'b0;
-      drain <= 1'b0;
       credit_load <= 1'b0;
       off_request <= 1'b0;
       sleep_acknowledge <= 1'b0;
@@ -86,11 +91,10 @@ module fbc_pwr_seq
       if (tiles_powered && !power_good) begin
         // Close the clamps at once when the rail drops under running tiles,
         // then restart as after a core reset
-        clamp_enable <= 1'b1;
+        clamp_enable <= '1;
         tile_clock_enable <= '0;
         tile_reset_n <= '0;
         lanes_open <= 1'b0;
-        drain <= 1'b0;
         rail_fault_set <= 1'b1;
         count <= '0;
         state <= RESTART;
@@ -122,7 +126,7 @@ module fbc_pwr_seq
             if (count < 16'(stagger_cycles)) begin
               count <= count + 16'd1;
             end else if (tile_index == 3'(LANES - 1)) begin
-              clamp_enable <= 1'b0;
+              clamp_enable <= '0;
               lanes_open <= 1'b1;
               credit_load <= 1'b1;
               sleep_acknowledge <= 1'b0;
@@ -136,19 +140,31 @@ module fbc_pwr_seq
           end
           OPEN: begin
             if (sleep_request) begin
-              drain <= 1'b1;
               state <= DRAIN;
             end
           end
           DRAIN: begin
+            // close every lane once all look empty
             if (!sleep_request) begin
-              drain <= 1'b0;
               state <= OPEN;
-            end else if (lanes_drained && headers_idle) begin
-              clamp_enable <= 1'b1;
+            end else if (drained) begin
               lanes_open <= 1'b0;
-              drain <= 1'b0;
+              count <= '0;
+              state <= CLOSE;
+            end
+          end
+          CLOSE: begin
+            // Judge the lanes from the first cycle in which every ready is
+            // low, two cycles after the close. A quad taken before then
+            // shows as work and the lanes open again.
+            if (count != 16'd2) begin
+              count <= count + 16'd1;
+            end else if (sleep_request && drained) begin
+              clamp_enable <= '1;
               state <= CLOCKS_OFF;
+            end else begin
+              lanes_open <= 1'b1;
+              state <= sleep_request ? DRAIN : OPEN;
             end
           end
           CLOCKS_OFF: begin

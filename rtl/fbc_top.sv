@@ -179,12 +179,11 @@ module fbc_top
   logic             sleep_acknowledge;
   logic             off_request_sync;
   logic             lanes_open;
-  logic             drain;
   logic             credit_load;
-  logic             clamp_enable;
+  logic [LANES-1:0] clamp_enable;
   logic [LANES-1:0] tile_clock_enable;
   logic [LANES-1:0] tile_reset_n;
-  logic [LANES-1:0] lane_drained;
+  logic [LANES-1:0] lane_empty;
   logic             headers_idle;
   logic             clock_test_enable;
 
@@ -389,10 +388,9 @@ module fbc_top
     .reset_hold_cycles (reset_hold_cycles),
     .stagger_cycles    (stagger_cycles),
     .wake_timeout      (wake_timeout),
-    .lanes_drained     (&lane_drained),
+    .lanes_empty       (&lane_empty),
     .headers_idle      (headers_idle),
     .lanes_open        (lanes_open),
-    .drain             (drain),
     .credit_load       (credit_load),
     .clamp_enable      (clamp_enable),
     .tile_clock_enable (tile_clock_enable),
@@ -406,7 +404,7 @@ module fbc_top
   // clock gates run freely in scan
   assign clock_test_enable = scan_en || test_mode;
 
-  // header cache
+  // Header cache, clamped with the lane next to the east block
   fbc_hdr_cache #(
     .SPINE_STAGES (SPINE_STAGES)
   ) u_hdr_cache (
@@ -417,7 +415,7 @@ module fbc_top
     .lane_valid      (cache_valid),
     .lane_data       (cache_data),
     .lane_grant      (cache_grant),
-    .tiles_clamped   (clamp_enable),
+    .tiles_clamped   (clamp_enable[LANES-1]),
     .flush_start     (flush_start),
     .flushing        (flushing),
     .header_inserted (header_inserted),
@@ -509,11 +507,10 @@ module fbc_top
       .header_busy      (header_busy),
       .tile_rst_n       (tile_rst_n),
       .lane_open        (lanes_open),
-      .drain            (drain),
       .credit_load      (credit_load),
-      .tile_clamped     (clamp_enable),
+      .tile_clamped     (clamp_enable[lane]),
       .tile_reset_n     (tile_reset_n[lane]),
-      .drained          (lane_drained[lane])
+      .empty            (lane_empty[lane])
     );
 
     fbc_icg u_tile_icg (
@@ -556,7 +553,7 @@ module fbc_top
     fbc_clamp #(
       .WIDTH (CLAMP_W)
     ) u_clamp (
-      .clamp_enable (clamp_enable),
+      .clamp_enable (clamp_enable[lane]),
       .test_mode    (test_mode),
       .tile_out     (tile_out),
       .held_out     (held_out)
