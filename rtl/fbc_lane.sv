@@ -106,6 +106,7 @@ module fbc_lane
   logic       body_busy;
   logic       tile_idle_seen;
   logic       lane_empty;
+  logic       quad_offered;
 
   fbc_skid #(
     .WIDTH (POS_W + BEAT_W)
@@ -376,18 +377,22 @@ module fbc_lane
   );
 
   // Report an empty lane for the sequencer's drain, which closes every lane
-  // at once. A quad offered at the port counts as work.
+  // at once. A quad offered at the port counts as work. The port valid is
+  // registered first, because the empty flag goes to the sequencer across
+  // the die; the close waits long enough for this extra cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      quad_offered <= 1'b0;
       tile_idle_seen <= 1'b0;
       empty <= 1'b0;
     end else begin
+      quad_offered <= quad_valid;
       tile_idle_seen <= tile_idle;
       empty <= lane_empty;
     end
   end
 
-  assign lane_empty = !quad_valid && !quad_busy && !(|slot_busy)
+  assign lane_empty = !quad_offered && !quad_busy && !(|slot_busy)
                       && !read_active && !mid_active && !sb_valid
                       && credit_count == CREDITS && !credit_return && !body_busy && tile_idle_seen
                       && !header_busy;

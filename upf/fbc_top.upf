@@ -40,14 +40,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
   associate_supply_set ss_switched -handle $tile/ss_tile
 
   # Every tile output, scan outputs included, is held at 0 by the top's own clamps while
-  # clamp_enable is high. The clamps are the AND gates of fbc_clamp in the RTL, on the
+  # that lane's clamp_enable bit is high. The clamps are the AND gates of fbc_clamp in the RTL, on the
   # always-on rail beside the tile, so this strategy describes them and nothing is inserted.
   # test_mode holds them open for scan shift.
   set_isolation iso_tile_out -domain $tile/PD_TILE \
     -applies_to outputs \
     -clamp_value 0 \
     -isolation_supply ss_aon \
-    -isolation_signal clamp_enable \
+    -isolation_signal "clamp_enable\[$lane\]" \
     -isolation_sense high \
     -location parent
 
