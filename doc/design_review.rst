@@ -47,8 +47,9 @@ second review of the plan. Every fix below is part of the specification.
      - major
      - The compactor takes 14 words a cycle into an accumulator of at least 24
        words (raised from 22 by R2-5).
-     - ``fbc_tile_tb +test=worst``, placed timing of the compactor loop in
-       its run record
+     - ``fbc_tile_tb +test=worst``, placement timing of run tile-place-2 in
+       record tile-place-1 (worst register-to-register path 90 ps of slack,
+       ending in the compactor). Routed timing is not yet recorded.
    * - DR-5
      - Tile A is open with 40 quads when ``pwr_sleep_req`` rises, and the next
        quad opens tile B. A drain that refuses new tiles never completes A, so
@@ -65,8 +66,9 @@ second review of the plan. Every fix below is part of the specification.
      - The acknowledge waits for ``pwr_good`` low, a wake needs a rising edge,
        a fall while awake closes the clamps and sets ``rail_fault``, and a wake
        time-out sets ``wake_timeout``.
-     - ``fbc_top_tb +test=sleep`` (four-state: early wake, fall while awake,
-       rail never good)
+     - ``fbc_top_tb +test=sleep`` (early wake, fall while awake),
+       ``fbc_top_tb +test=regs`` (wake time-out). The four-state simulation
+       is not written yet.
    * - DR-7
      - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
        ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
@@ -76,7 +78,8 @@ second review of the plan. Every fix below is part of the specification.
      - ``pwr_*`` outputs follow the sequencer through synchronizers that
        ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
        low. The specification states what each reset alone does.
-     - ``fbc_top_tb +test=resets``, scan shift simulation
+     - ``fbc_top_tb +test=resets``. The scan shift simulation is not written
+       yet.
    * - DR-8
      - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
        tag word before the first write lands and drops the first presence bit,
@@ -93,14 +96,15 @@ second review of the plan. Every fix below is part of the specification.
      - Into the tile 0.40 + 0.40 ns, out of it 0.35 + 0.45 ns. The header path
        is registered in each spine segment, and the top's tree reaches each
        tile clock pin early by the tile's insertion delay.
-     - flat timing script, every mode and corner
+     - flat timing script, every mode and corner, not written yet
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
      - minor
      - The estimate is raised to 20,000, with one shared header deserializer
        behind the arbiter.
-     - cell count per unit in the first synthesis run record
+     - run tile-synth-1 for the tile. The top's count per unit is in the
+       specification, section "Sizes", and in no run record yet.
    * - DR-11
      - The fake SRAM Liberty charges about 6 mW for a regfile at speed, and
        sign-off adds the 3 mW estimate to it. Staging comes to 97 mW instead of
@@ -108,7 +112,8 @@ second review of the plan. Every fix below is part of the specification.
      - major
      - Flow and sign-off read a run-time copy of each SRAM Liberty with its
        internal power removed, and drop figures are marked as estimates.
-     - top power report with each SRAM at 3, 4 or 1 mW, IR run at both levels
+     - ``scripts/sram_liberty.py`` writes the Liberty copies. The top power
+       report and the IR runs at both levels have not been run yet.
    * - DR-12
      - A tile that ends in a 7-word partial beat completes it with beat 62, and
        the next incompressible tile's beat 0 follows at once, so a one-beat
@@ -159,5 +164,5 @@ second review of the plan. Every fix below is part of the specification.
      - critical
      - The accumulator is built and timed for 24 words. With beat alignment the
        same sequence reaches 23, and it stays a directed test.
-     - ``fbc_tile_tb +test=case5``, placed timing of the compactor loop in its
-       run record
+     - ``fbc_tile_tb +test=case5``, placement timing of run tile-place-2 in
+       record tile-place-1. Routed timing is not yet recorded.

@@ -320,8 +320,11 @@ coincide.
 Sleep. You raise ``pwr_sleep_req``. The lanes go on accepting quads under the
 slot rules until every slot is empty, no quad is valid, every credit is back,
 every body beat is sent and every header is in the cache, all in the same
-cycle and on every lane at once. ``quadL_ready`` is low on every lane from the
-next cycle. The sequencer then clamps the tile outputs, stops the
+cycle and on every lane at once. ``quadL_ready`` then falls on every lane at
+once, at most three cycles later. A quad taken before every ``quadL_ready`` is
+low, or a quad valid in the first cycle in which all are low, cancels the drain,
+and ``quadL_ready`` then rises again on every lane after three cycles low. Once
+the drain holds, the sequencer clamps the tile outputs, stops the
 tile clocks, asserts the tile resets and raises ``pwr_off_req``. It raises
 ``pwr_sleep_ack`` once it has seen ``pwr_good`` low.
 

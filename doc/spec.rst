@@ -22,37 +22,51 @@ Data flow
 Lanes and staging
 ~~~~~~~~~~~~~~~~~
 
-Each lane takes one quad (four pixels, 128 bits) per cycle with its position.
-The lane's staging buffer is two ``fbc_sram_2p128x64`` instances side by side,
-used as one two-port memory of 128 entries of 128 bits. The address is
-``{slot, subblock[3:0], quad[1:0]}``, so each slot holds one whole tile and the
-four quads of a subblock sit at consecutive addresses. A presence map of 64 bits
-for each slot records which quads have arrived.
+Each lane (``fbc_lane``) takes one quad (four pixels, 128 bits) per cycle with
+its position. The quad port is a register slice with one skid entry
+(``fbc_skid``), and ``quadL_ready`` comes from a flop. The lane's staging buffer
+is two ``fbc_sram_2p128x64`` instances side by side, used as one two-port memory
+of 128 entries of 128 bits. The address is ``{slot, subblock[3:0], quad[1:0]}``,
+so each slot holds one whole tile and the four quads of a subblock sit at
+consecutive addresses. A presence map of 64 bits for each slot records which
+quads have arrived.
 
 A lane has two slots, so a source can keep two tiles open. The slot rules
 (matching, release, the same tile drawn again) are those of the interface,
-section "Quads". A slot stops matching once all 64 of its quads are present.
-A later quad with the same tile index then opens the other slot or waits, and
-the older slot is replayed first.
+section "Quads". A quad that matches an open slot is written at once. A quad
+that matches neither slot opens a free one, and while both are in use it waits
+in the port register. The port's ``quadL_ready`` falls only when that register
+and its skid entry are both full, which is the only way a lane refuses a quad
+while it is open.
+
+Each slot keeps a flag that is set when its 64th quad is written. A full slot
+no longer matches, so a later quad with the same tile index opens the other
+slot or waits. The presence map stays set until the slot is released, and it is
+cleared only when the slot opens again.
 
 Replay and slots
 ~~~~~~~~~~~~~~~~
 
 The replay unit sends a subblock once its four quads are present and a credit
-for the lane's tile is free. It sends the four quads in four consecutive cycles
-as beats 0 to 3. It prefers the older slot and switches to the other slot at a
-subblock boundary whenever the older slot's next subblock is not complete.
-The switch is needed for progress. A source may close tile B while tile A is
-still open and then open tile C, and C gets a slot only once B has been
-replayed in full. Because subblocks of two tiles can alternate, the tile keeps
-one context for each slot, selected by ``sb_slot``.
+for the lane's tile is free. It reads the four quads in four consecutive cycles
+and sends them as beats 0 to 3. The quad written in the current cycle counts as
+present, so the subblock that it completes can be picked in the same cycle.
+
+Replay prefers the older slot and switches to the other slot at a subblock
+boundary whenever the older slot's next subblock is not complete. The switch is
+needed for progress. A source may close tile B while tile A is still open and
+then open tile C, and C gets a slot only once B has been replayed in full.
+Because subblocks of two tiles can alternate, the tile keeps one context for
+each slot, selected by ``sb_slot``. A slot is released in the cycle after its
+sixteenth subblock is read from staging. If the other slot is still busy, it
+becomes the older one.
 
 Credits
 ~~~~~~~
 
 The top gives each lane ``ENTRIES`` credits, one for each subblock buffer entry
 of its tile. The credit loop runs from the replay's credit test to the cycle in
-which the returned credit is in the top's counter again:
+which the returned credit can be spent again:
 
 .. list-table::
    :header-rows: 1
@@ -62,33 +76,35 @@ which the returned credit is in the top's counter again:
      - Step
    * - 0
      - top
-     - credit test
+     - credit test, subblock picked
    * - 1
      - top
      - staging read of quad 0
    * - 2
      - top
-     - issue register drives beat 0
+     - read data loaded into the issue register
    * - 3
+     - top
+     - beat 0 at the tile's ``sb_*`` pins, sampled at the end of the cycle
+   * - 4
      - tile
-     - beat 0 sampled (tile cycle 0)
-   * - 15 at most
+     - tile cycle 0, beat 0 in the tile's input register
+   * - 15
      - tile
-     - ``sb_credit`` driven (tile cycle 12 at most)
+     - ``sb_credit`` at the pin (tile cycle 11)
    * - 16
      - top
-     - credit register, credit usable by the next test
+     - credit register, spent by a credit test in the same cycle
 
-The loop is 16 cycles, four in the top and at most twelve in the tile. A lane
-issues one subblock every four cycles, so at most four subblocks are inside the
-loop at any time and four credits sustain the full rate. Throughput therefore
-does not depend on ``ENTRIES`` in its accepted range of 4 to 7. An entry is
-held from tile cycle 0 to the compactor's last read at tile cycle 11, so three
-entries are busy at full rate. The entries above four absorb stalls of
-``body_ready``.
+The loop is 16 cycles, four in the top and twelve in the tile. A lane issues one
+subblock every four cycles, so at most four subblocks are inside the loop and
+four credits sustain the full rate. Throughput therefore does not depend on
+``ENTRIES`` in its accepted range of 4 to 7. An entry is held from tile cycle 0
+to the compactor's last read at tile cycle 10, so three entries are busy at
+full rate. Entries beyond three absorb stalls of ``body_ready``.
 
-A tile's credits are zero while it is in reset. The sequencer loads ``ENTRIES``
-credits into every lane when it opens the clamps.
+A tile's credits are zero while its clamps are closed. The sequencer loads
+``ENTRIES`` credits into every lane in the cycle that it opens the clamps.
 
 Throughput
 ~~~~~~~~~~
@@ -97,87 +113,116 @@ A tile takes one subblock of 16 pixels every four cycles. Eight lanes give
 8 x 16 / 4 = 32 pixels per clock, which matches the input rate of one quad per
 lane per cycle.
 
-Source order
-~~~~~~~~~~~~
+Source orders
+~~~~~~~~~~~~~
 
-The rate of 32 pixels per clock holds when every lane's source sends a quad on
-every cycle and completes subblocks at least as fast as the replay takes them.
-Because the replay reads one quad a cycle, like the source, it runs a steady
-distance behind the source. A subblock must be complete when the replay reaches
-it, and the older tile must be replayed in full before the source sends the
-first quad of a third tile.
+A lane that holds two open tiles refuses a quad only when that quad opens a
+third tile, so 32 pixels per clock hold whenever every source sends a quad on
+every cycle and the older slot is released before the first quad of a third
+tile needs it. The replay reads one quad a cycle through the single staging
+read port, and a slot is released only after its sixteenth subblock has been
+read.
 
-To state this exactly, number a lane's accepted quads 0, 1, 2 and so on from
-the start of traffic, and number its subblocks in the order that the replay
-sends them. The lane accepts a quad every cycle when both of these hold:
+These orders were measured on every lane at once with incompressible noise and
+every ready high:
 
-* no quad of subblock n comes later than quad 4n + 48,
-* the first quad of a third tile is quad 4m + 64 or later, where m counts the
-  subblocks replayed up to and including the last subblock of the tile whose
-  slot it takes.
+.. list-table::
+   :header-rows: 1
 
-The margin of 16 quads between the two figures is the lane's own latency. The
-lane must take at most 16 cycles in total from accepting the quad that completes
-a subblock to the staging read of that subblock, and from releasing a slot to
-accepting a quad into it.
+   * - Order on each lane
+     - Pixels per clock
+   * - tiles one after another, each in subblock order
+     - 32.000
+   * - pairs of tiles interleaved by subblock
+     - 32.000
+   * - tiles one after another, each in a random quad order
+     - 32.000
+   * - tiles one after another, three quads of every subblock first, then the
+       fourth quads in reverse subblock order
+     - 32.000
+   * - pairs of tiles interleaved quad by quad, each in subblock order
+     - 30.567
+   * - pairs of tiles interleaved quad by quad at random, each in a random
+       quad order
+     - 17.562 and 17.833 (two seeds)
 
-Tiles sent one after another meet the second rule exactly. The first rule then
-limits the order within a tile. The distance of an order is the largest amount
-by which the quad that completes subblock n exceeds quad 4n. Subblock order has
-a distance of 3 and raster order of quads a distance of 9. An order that first
-sends three quads of every subblock and then the fourth quads in subblock order
-has a distance of 48 and still holds full rate.
+The first two rows are the top bench's ``workload`` and ``orders`` runs, which
+fail below 32. The other four were measured with the ``workload`` run changed
+to that order, and the bench does not keep them as runs.
 
-These orders lose throughput, although none of them loses data:
+Tiles sent one after another hold the full rate in every order tried. A
+tile's slot is needed again only by the tile after next, so its replay of 64
+cycles can run while the next tile arrives in the other slot, even when its
+first subblock completes with its last quad. Two tiles interleaved quad by
+quad arrive together and share that time. In subblock order both tiles complete their last subblocks
+together, the read port needs 8 cycles for those two subblocks, and the next
+pair's first quads wait for the slots (6 cycles a pair in the measurement). In
+a random order most subblocks of both tiles complete late, so the replay of a
+pair overlaps little with its arrival.
 
-* an order that completes a tile's first subblock late (with the fourth quads in
-  reverse subblock order it needs a distance of 63),
-* two tiles interleaved to their last quads and followed at once by the next
-  pair, because the third tile waits for the older slot for a few cycles in
-  each pair,
-* a source that pauses, or one that completes no subblock, since the replay
-  then has nothing to send.
+Both losing orders are allowed by the requirements and lose no data, and a
+source that pauses or completes no subblock loses throughput in the same way.
+The design keeps the release rule of the contract and frees a slot only after
+its sixteenth subblock has been read.
 
 Encoder tile
 ------------
 
 The tile receives a subblock as four 128-bit beats in consecutive cycles and
-accepts one subblock every four cycles. It has these units, one module each:
+accepts one subblock every four cycles. It has these units, one module each,
+with their cells in the flow's synthesis with hierarchy kept (run record
+tile-synth-1):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Cells
    * - ``fbc_ycocg``
      - YCoCg-R of four pixels a beat
-     - 1,200
+     - 1,107
    * - ``fbc_planes``
-     - running minimums, residuals, 34-bit keep mask, coded size, raw decision
-     - 2,600
+     - the subblock's transformed quads, running minimums, residuals, 34-bit
+       keep mask, coded size, raw decision
+     - 4,659
    * - ``fbc_sbbuf``
-     - ``ENTRIES`` subblock buffer entries
-     - 2,600 each, 13,000 at 5
+     - ``ENTRIES`` subblock buffer entries (``fbc_sbbuf_entry``) and their
+       read multiplexers
+     - 17,592 (2,344 an entry)
    * - ``fbc_compact``
      - packs the field words and kept planes into 128-bit beats
-     - 4,000
+     - 8,493
    * - ``fbc_offsets``
      - prefix sum of subblock beats into body offsets, header assembly
-     - 800
+     - 2,033
    * - ``fbc_tile_ctrl``
      - entry allocation, credit return, body and header output registers
-     - 1,400
+     - 2,358
+
+``ENTRIES`` is 4, the accepted value nearest the estimate of 23,000 cells in
+tile-synth-1.
 
 An entry holds the subblock from its first beat until the compactor's last read
 of it. It contains the raw pixels (512 bits, for the raw fallback), the
-transformed channels (544 bits), the channel minimums and keep masks (68 bits)
-and the size.
+residual planes (544 bits), the channel minimums and keep masks (68 bits), the
+size and the subblock's tile index, slot and number. Each entry has five clock
+gates, one for each raw quad and one for the residual planes, minimums and keep
+mask. The transformed pixels do not go into the entry. They wait in one 544-bit
+register in ``fbc_planes``, four quads behind a clock gate each, until the
+residuals are formed, and quad 0 of the next subblock arrives the cycle after.
+
+The tile registers ``rst_n`` once before its units. The output valid, credit,
+header and idle flops are reset by either the pin or the registered copy, so no
+port shows a transfer while ``rst_n`` is low or while the units behind it are
+still in reset. The input valid flop takes the pin alone, so a beat in the first
+cycle after the release is taken.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-Cycles count from the sampling of a subblock's first beat at tile cycle 0.
+Tile cycle 0 is the cycle in which beat 0 sits in the tile's input register, the
+cycle after it was at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -185,25 +230,32 @@ Cycles count from the sampling of a subblock's first beat at tile cycle 0.
    * - Tile cycle
      - Step
    * - 0 to 3
-     - beats 0 to 3 sampled, raw quads written to the entry
+     - beats 0 to 3 in the input register, raw quads written to the entry,
+       YCoCg-R of each beat
    * - 1 to 4
-     - YCoCg-R of each beat, running minimums updated
+     - transformed quad held in ``fbc_planes``, running minimums updated
    * - 5
-     - final channel minimums
+     - residual planes, minimums and keep mask written to the entry, keep mask
+       counted in groups of three
    * - 6
-     - residuals and keep mask
-   * - 7
-     - coded size, raw decision and the subblock's body offset
-   * - 8 to 11
-     - compactor reads Y, Co, Cg and A (a raw subblock, quads 0 to 3)
-   * - 12 at most
-     - ``sb_credit``
-   * - 16 at most
-     - last body beat of the subblock at the port, with ``body_ready`` high
+     - coded size and raw decision written to the entry
+   * - 7 to 10
+     - compactor reads Y, Co, Cg and A (a raw subblock, quads 0 to 3), and the
+       body offset is taken at the read of Y
+   * - 11
+     - ``sb_credit`` at the pin
+   * - 14
+     - last body beat at the pin, with ``body_ready`` high
+   * - 15
+     - last body beat at the pin when the previous subblock's last beat goes
+       first
 
-The 12-cycle credit bound and the 16-cycle transit bound are what the credit
-loop and the requirements' transit limit need. They hold while ``body_ready``
-is high and the slot's previous header has been sent.
+The interface allows the credit within 12 cycles and the last body beat within
+16 cycles of the edge that samples beat 0, which are tile cycles 11 and 15. The
+tile bench measures tile cycle 11 for the credit in every run, tile cycle 14 for
+the last beat in its ``workload`` run and 15 at worst over all its runs. Both
+bounds hold while ``body_ready`` is high and the slot's previous header has been
+sent.
 
 Beat alignment
 ~~~~~~~~~~~~~~
@@ -226,83 +278,144 @@ Compactor
 ~~~~~~~~~
 
 The compactor takes one channel a cycle over four cycles (Y, Co, Cg, A). The
-five field words travel with Y. Its mux network is steered by each kept plane's
-rank among the kept planes and by a fill pointer that advances by each cycle's
-word count. The pointer update and the steering form one loop that must close
-in one cycle at 0.888 ns, so the compactor is written and timed first. The
-network takes up to 14 words a cycle (the five field words and up to nine
-planes). It emits one 8-word beat a cycle into a one-beat output buffer.
+five field words travel with Y. Each channel is captured with the rank of
+every kept plane among the kept planes, gathered to the front into a packed
+register of 13 words and then placed in the accumulator at the fill pointer.
+The pointer advances by each cycle's word count and is rounded up to a whole
+beat at the end of a subblock. The word placement and the pointer update form
+the one loop that must close in a cycle at 0.888 ns. A cycle carries at most 13
+words, the five field words with up to eight Y planes. Co and Cg bring at most
+nine. A whole 8-word beat leaves the front of the accumulator in every cycle in
+which there is one.
 
-The accumulator holds at least 24 words. Consider three subblocks in a row:
-one of 10 words, one with constant Y and every plane of Co, Cg and A (5, 9, 9
-and 8 words in its four cycles) and one of opaque colour noise (13, 9, 9 and 0
-words). With words packed across subblocks, 9 words are still held when the
-third subblock starts. Its first three cycles add 31 words and only 16 leave in
-that time, so the accumulator reaches 9 + 31 - 16 = 24 words.
+The accumulator holds 24 words. Consider three subblocks in a row: one of 10
+words, one with constant Y and every plane of Co, Cg and A (5, 9, 9 and 8 words
+in its four cycles) and one of opaque colour noise (13, 9, 9 and 0 words). With
+words packed across subblocks, 9 words are still held when the third subblock
+starts. Its first three cycles add 31 words and only 16 leave in that time, so
+the accumulator reaches 9 + 31 - 16 = 24 words.
 
 With beat alignment the earlier subblock's last beat leaves in the first cycle
 of the next one, which delays that subblock's output by at most one beat. A
-subblock has at most 31 words in its first three cycles, so the accumulator
-holds at most 31 - 8 = 23 words, and the same sequence reaches exactly 23. The
-accumulator is built and timed for 24 words all the same, and the sequence
-stays a directed test. The delay of one beat also means that the last beat of
-a subblock leaves the compactor at most one cycle after its last read, at tile
-cycle 12, which leaves four cycles for the output buffer and registers.
+subblock has at most 31 words in its first three cycles, so the fill pointer
+reaches at most 31 - 8 = 23 words, and the same sequence reaches exactly 23.
+The accumulator is built and timed for 24 words all the same, and the sequence
+is the tile bench's ``case5`` run.
+
+Two descriptors (tile index, offset, size, last-subblock flag) follow the
+subblocks from the read of Y to their last beat. A third subblock waits at its
+read of Y, which does not happen at full rate with ``body_ready`` high.
+
+Body output
+~~~~~~~~~~~
+
+The compactor's beats go to the body output register and its one-beat skid
+entry in ``fbc_tile_ctrl``. ``body_ready`` loads only these two registers. The
+compactor advances on registered state alone (the output register empty or the
+skid entry free), so the path from the ``body_ready`` pin is as short as that of
+a registered input.
 
 Tile contexts and headers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot context holds its tile index, the sizes and the running body offset.
-After its sixteenth subblock the context's header (sixteen sizes, body length
-and tile index) is copied into a finished-header register of the same slot, so
-the running context is free for the slot's next tile. Two headers of one tile
-can finish four cycles apart, one from each slot. A tile's completion stalls
-only when that slot's previous header has not yet been sent, and then it holds
-its last subblock and the credit for it.
+Each slot context in ``fbc_offsets`` holds the running body offset and the
+sizes of subblocks 0 to 14. Subblock 0 restarts the offset at zero. When
+subblock 15 starts compaction, the header (sixteen sizes, body length and tile
+index) is written into the finished-header register of the same slot, so the
+running context is free for the slot's next tile. Two headers of one tile can
+finish four cycles apart, one from each slot. A tile's completion stalls only
+when that slot's finished-header register is still full. Its subblock 15 then
+waits at the read of Y, and with it the credit for that entry.
+
+``hdr_req`` is high while a finished header is waiting and is not being sent. A
+grant at the ``hdr_gnt`` pin is registered, and the first of the four 32-bit
+beats is at the ``hdr_*`` pins in the second cycle after the grant cycle. A
+grant that arrives while a header is being sent is dropped. When both
+finished-header registers are full, the one that finished first is sent first,
+so a tile drawn twice in succession leaves the newer header in the cache.
+
+The tile's ``idle`` is registered. It is high when no beat is at the
+``sb_valid`` pin or in the input register, no entry is busy, the compactor and
+the body output are empty and no finished header is waiting.
 
 Header path and cache
 ---------------------
 
-Each tile sends a finished header to the header cache over a 32-bit serial path
-in four beats after a one-cycle grant. The path is registered in every spine
-segment, because the header path from column 0 runs about 520 um to the east
-block. One arbiter grants one tile at a time, so a single deserializer serves
-all eight tiles. At full rate a tile finishes one header every 64 cycles, so
-the eight tiles send eight headers every 64 cycles and keep the serial path busy
-for 32 of them.
+Each tile sends its finished headers over a 32-bit serial path of four beats.
+The path is registered once in every spine segment between the tile's column
+and the east block (``fbc_spine_stage``), in both directions, because the path
+from column 0 runs about 520 um. Lanes 0 and 1 pass four stages, lanes 2 and 3
+three, lanes 4 and 5 two and lanes 6 and 7 one.
+
+One arbiter (``fbc_hdr_arb``) grants one tile at a time, so a single
+deserializer serves all eight tiles. After each grant the arbiter commits to the
+next requesting lane in round-robin order and waits until that lane's beats can
+arrive without meeting the beats of the last grant, with one spare cycle between
+them. It never skips to a lane whose beats could arrive sooner, because the
+lanes near the east block would then starve the far ones. A lane is not
+granted again until its fourth beat has arrived. The arbiter grants only while
+the header queue has a free place for every header that it has granted and
+not yet received.
+
+The header queue holds three headers. A header owns its place from the grant
+until the engine takes it, which is up to 18 cycles for the far columns, and a
+queue of two did not carry the eight headers that the tiles finish in 64 cycles
+at full rate. At that rate the serial path is busy for 32 of every 64 cycles.
 
 The cache is direct mapped, with 64 sets of one 64-byte line in an
 ``fbc_sram_256x128`` data SRAM and an ``fbc_sram_64x21`` tag SRAM. The tag word
 holds a valid bit, the presence mask of the line's four headers and a 16-bit
 tag, which uses all 21 bits. Set, tag and line are taken from the tile index as
-given in the interface, section "Header cache". The tag SRAM has one port, so
-an insert reads the tag word and writes it back later. A header whose set is
-still in the tag pipeline is stalled until the write lands or is given the
-pending tag word, so two headers of one line are never merged from a stale tag
-word.
+given in the interface, section "Header cache".
 
-The tag SRAM has no reset. After a core reset the cache writes all 64 tag words
-invalid, one a cycle. The sweep ends long before the first header can arrive,
-because the restart after a core reset takes at least 640 cycles with the reset
-values of ``SETTLE``, ``RESET_HOLD`` and ``STAGGER``.
+The engine runs one operation at a time. It reads the tag word, compares it in
+the next cycle and in the third cycle writes the tag word back and the header
+into the data SRAM. A line that the header completes, a line that it evicts and
+a line that a flush reaches are then read out one place a cycle, into a beat
+stage and an output queue of three beats on ``hdr_*``. The header that completes
+a line goes into its beat directly, and the header that evicts a line is written
+into the data SRAM only after the old line has been read out. A read is issued
+only while the queue and the beat in flight leave a place free, so
+``hdr_ready`` reaches no SRAM pin. Because the next tag word is read only after
+the previous operation has written its own and finished its write-back, a
+header never decides from a stale tag word and never overwrites a place that is
+still to be read.
+
+A flush walks the 64 sets through the same engine. It starts once no header is
+granted, queued or half received, and the arbiter grants no header until the
+flush is done, so the tiles hold their finished headers meanwhile.
+``CONTROL.flush`` reads 1 until the output queue is empty.
+
+The tag SRAM has no reset. After a core reset the engine writes all 64 tag
+words invalid, one a cycle, and the arbiter grants no header until the sweep is
+done. The arbiter also grants nothing while the clamps are closed, and the
+deserializer drops a partly received header then, because its tile has lost it.
 
 Register port and its crossing
 ------------------------------
 
 The register port is a four-phase handshake on ``reg_clk``, and the registers
-are held in the core domain. ``reg_req`` passes into the core domain through an
-``fbc_sync2``. The core samples ``reg_we``, ``reg_addr`` and ``reg_wdata``,
-which the source holds stable, performs the access and holds the read data. Its
-acknowledge returns through an ``fbc_sync2`` on ``reg_clk``, and ``reg_ack``
-and ``reg_rdata`` leave from ``reg_clk`` registers. Each held multi-bit value is
-sampled only after the synchronized request or acknowledge that follows it, and
-these paths are bounded by a maximum delay of one core period.
+are held in the core domain (``fbc_regs``). ``fbc_reg_cdc`` registers
+``reg_req`` on ``reg_clk``. When it sees a request and the acknowledge of the
+last access has dropped, it loads ``reg_we``, ``reg_addr`` and ``reg_wdata``
+into holding registers and raises its crossing request, which reaches the core
+through an ``fbc_sync2``. The core performs the access once and holds the read
+data. Its acknowledge returns through an ``fbc_sync2`` on ``reg_clk``, and
+``reg_ack`` and ``reg_rdata`` leave from ``reg_clk`` registers. Each held value
+is sampled only after the synchronized request or acknowledge that follows it,
+and these paths are bounded by a maximum delay of one core period.
+
+The holding registers have no reset, so a register-domain reset cannot change
+an access that the core is performing. The acknowledge synchronizer resets to
+one, so after a register-domain reset alone the port waits for a stale
+acknowledge to drop before it starts a new access.
 
 ``pwr_sleep_req`` and ``pwr_good`` pass into the core domain through
 ``fbc_sync2``. ``pwr_sleep_ack`` and ``pwr_off_req`` follow the sequencer
-through ``fbc_sync2`` instances on ``reg_clk`` that ``rst_reg_n`` does not reset,
-so a register-domain reset never moves the rail. ``test_mode`` forces
-``pwr_off_req`` low after its synchronizer, so scan shift cannot cycle the rail.
+through two-flop synchronizers on ``reg_clk`` (``fbc_sync2_noreset``) that no
+reset reaches, so a register-domain reset never moves the rail. ``test_mode``
+forces ``pwr_off_req`` low after its synchronizer, so scan shift cannot cycle
+the rail.
 
 Power sequencer
 ---------------
@@ -311,8 +424,9 @@ The sequencer ``fbc_pwr_seq`` runs on ``core_clk`` and follows the wake-up
 controller of "A Low-Cost Audio Computer for Information Dissemination Among
 Illiterate People Groups", section II.G. Power returns first, a programmed
 settle time passes, and the units then restart one at a time so that their
-current steps do not coincide. It drives the clamp enable, the eight tile clock
-gates and the eight tile resets.
+current steps do not coincide. It drives one clamp enable for each lane, the
+eight tile clock gates and the eight tile resets. Each tile reset is registered
+again in its lane's spine segment before it reaches the tile.
 
 .. list-table::
    :header-rows: 1
@@ -322,92 +436,150 @@ gates and the eight tile resets.
      - Tiles
      - ``pwr_off_req``
      - Leaves when
-   * - ``AWAKE``
+   * - ``RESTART``
+     - closed
+     - clocks stopped, in reset
+     - 0
+     - ``pwr_good`` has been high for ``SETTLE`` cycles (to ``TILE_HOLD`` for
+       tile 0)
+   * - ``TILE_HOLD``
+     - closed
+     - tile t clocked with its reset held, tiles below t running
+     - 0
+     - ``RESET_HOLD`` cycles have passed, and tile t's reset is released (to
+       ``TILE_STAGGER``)
+   * - ``TILE_STAGGER``
+     - closed
+     - tiles up to t running
+     - 0
+     - ``STAGGER`` cycles have passed (to ``TILE_HOLD`` for tile t + 1, or
+       to ``OPEN`` after tile 7)
+   * - ``OPEN``
      - open
      - running
      - 0
-     - ``pwr_sleep_req`` rises (to ``DRAIN``)
+     - ``pwr_sleep_req`` is high (to ``DRAIN``)
    * - ``DRAIN``
      - open
      - running
      - 0
-     - the lanes are drained (to ``POWER_DOWN``)
-   * - ``POWER_DOWN``
-     - closed
-     - stopped, in reset
-     - 1
-     - ``pwr_good`` is low (to ``ASLEEP``)
-   * - ``ASLEEP``
-     - closed
-     - stopped, in reset
-     - 1
-     - ``pwr_sleep_req`` falls (to ``WAKE``)
-   * - ``WAKE``
-     - closed
-     - stopped, in reset
-     - 0
-     - ``pwr_good`` rises (to ``SETTLING``)
-   * - ``SETTLING``
-     - closed
-     - stopped, in reset
-     - 0
-     - ``pwr_good`` has been high for ``SETTLE`` cycles (to ``RESTART``)
-   * - ``RESTART``
-     - closed
-     - started in turn
-     - 0
-     - tile 7 has finished its stagger (to ``OPEN``)
-   * - ``OPEN``
-     - opening
+     - every lane and the header cache look empty (to ``CLOSE``), or
+       ``pwr_sleep_req`` is low (to ``OPEN``)
+   * - ``CLOSE``
+     - open
      - running
      - 0
-     - after one cycle (to ``AWAKE``)
+     - after three cycles with the lanes closed, either still empty (to
+       ``CLOCKS_OFF``, clamps closed) or not (lanes reopened, to ``DRAIN``
+       or ``OPEN``)
+   * - ``CLOCKS_OFF``
+     - closed
+     - clocks stopped
+     - 0
+     - after one cycle (to ``RESETS_ON``)
+   * - ``RESETS_ON``
+     - closed
+     - clocks stopped, in reset
+     - 0
+     - after one cycle (to ``POWER_OFF``)
+   * - ``POWER_OFF``
+     - closed
+     - clocks stopped, in reset
+     - 1
+     - ``pwr_good`` is seen low (to ``ASLEEP``)
+   * - ``ASLEEP``
+     - closed
+     - clocks stopped, in reset
+     - 1
+     - ``pwr_sleep_req`` is low (to ``WAKE_WAIT``)
+   * - ``WAKE_WAIT``
+     - closed
+     - clocks stopped, in reset
+     - 0
+     - ``pwr_good`` has been high for ``SETTLE`` cycles (to ``TILE_HOLD`` for
+       tile 0)
 
-``pwr_sleep_ack`` rises on entry to ``ASLEEP`` and falls in ``OPEN``. In
-``DRAIN`` the lanes go on accepting quads under the normal slot rules, because
-refusing a second tile while one is open would deadlock a source that
-interleaves two tiles. The
-lanes count as drained when every slot is empty, no quad is valid, every credit
-is back, every body beat is sent and every header is in the cache, and
-``quadL_ready`` is low from the next cycle. In ``RESTART`` each tile in turn
-gets its clock with its reset held for ``RESET_HOLD`` cycles, then its reset is
-released and ``STAGGER`` cycles pass. ``OPEN`` opens the clamps and loads every
-lane's credits.
+The clamps open, every lane's credits are loaded, the lanes open and the
+acknowledge drops together, on the step from ``TILE_STAGGER`` to ``OPEN``. The
+acknowledge rises on the step into ``ASLEEP``, which needs ``pwr_off_req``
+already high and ``pwr_good`` low. ``pwr_sleep_ack`` and ``pwr_off_req`` follow
+the sequencer two ``reg_clk`` edges later. ``STATUS.awake`` is set in
+``OPEN``, ``DRAIN`` and ``CLOSE``, and ``STATUS.asleep`` in ``ASLEEP`` and
+``WAKE_WAIT``.
 
-``WAKE`` waits for a rising edge of ``pwr_good`` and does not trust a level that
-never fell. Its time-out (``WAKE_TIMEOUT``) sets ``STATUS.wake_timeout`` and the
-wait goes on. In ``SETTLING`` a fall of ``pwr_good`` starts the count again, and
-the sequencer stays clamped.
+Drain
+~~~~~
 
-A fall of ``pwr_good`` in ``OPEN``, ``AWAKE`` or ``DRAIN`` is a rail fault.
-The clamps close in that cycle, the tile clocks stop, the tile resets are
-asserted, ``STATUS.rail_fault`` is set and the sequencer goes to ``SETTLING``.
-A fall in ``RESTART`` stops and resets the tiles and returns to ``SETTLING``
-without setting the fault, because the clamps have not yet opened.
+In ``DRAIN`` the lanes go on accepting quads under the normal slot rules,
+because refusing a second tile while one is open would deadlock a source that
+interleaves two tiles. The drain is one condition over all lanes. Each lane
+registers an empty flag every cycle, set when no quad is offered at its port
+(``quadL_valid`` low), its port slice and both slots are empty, no staging read
+or subblock beat is in flight, every credit is back, its body slice is empty,
+its tile reported ``idle`` and its spine stages carry no header. When every
+lane's flag is set and the header cache has no header granted, queued, half
+received or being inserted, the sequencer drops ready on every lane at once.
+
+The flags are a cycle old and ``quadL_ready`` comes from a flop, so a quad can
+still be taken in the two cycles before every ready is low. The sequencer
+therefore judges the flags again from the first cycle in which every ready is
+low. A quad taken in between, or a quad offered in that cycle, cancels the
+drain, and the lanes open again after a dip of three cycles in ``quadL_ready``.
+Otherwise the clamps close, then the tile clocks stop, then the tile resets are
+asserted and ``pwr_off_req`` rises, one step a cycle.
+
+Wake and faults
+~~~~~~~~~~~~~~~
+
+Once the clamps have closed, the sleep runs to its end. ``pwr_off_req`` stays
+high until ``pwr_good`` has been seen low, even if ``pwr_sleep_req`` falls
+first. ``pwr_sleep_ack`` then rises as usual, and with the request already low
+the sequencer drops ``pwr_off_req`` in the next cycle and waits for the rail in
+``WAKE_WAIT``. Because ``ASLEEP`` is reached only after ``pwr_good`` was seen
+low, the settle count in ``WAKE_WAIT`` always follows a fall of the rail, and a
+level that never fell is not trusted. A fall of ``pwr_good`` during the settle
+count starts it again.
+
+The wake time-out counts the cycles in ``WAKE_WAIT`` in which ``pwr_good`` is
+low, in units of 16 cycles. When the count reaches ``WAKE_TIMEOUT`` it sets
+``STATUS.wake_timeout`` once, and the wait goes on. The time-out runs only in
+``WAKE_WAIT``, not in ``RESTART``.
+
+A fall of ``pwr_good`` while the tiles have power (``TILE_HOLD``,
+``TILE_STAGGER``, ``OPEN``, ``DRAIN`` or ``CLOSE``) is a rail fault. In one
+cycle the clamps close, the lanes close, the tile clocks stop and the tile
+resets are asserted, and ``STATUS.rail_fault`` is set. The sequencer goes to
+``RESTART`` and restarts the tiles as after a core reset. Note that a fall
+during the tile restart counts as a fault too.
 
 Treat ``pwr_sleep_req`` as a four-phase request. Hold it high until
 ``pwr_sleep_ack`` rises, and keep it low until ``pwr_sleep_ack`` falls. A
-request that is already high when the sequencer leaves a core reset is served
-once the tiles are awake.
+request that falls in ``DRAIN`` or ``CLOSE`` cancels the sleep. A request that
+is already high when the sequencer leaves a core reset is served once the tiles
+are awake.
 
 Resets
 ------
 
-Each reset port passes through an ``fbc_sync2`` in its own domain, and the logic
-uses the synchronized reset synchronously. The logic therefore enters reset at
-the second clock edge after the port falls and leaves it at the second edge
-after the port rises. Hold a reset for at least four cycles of its clock. What
-each reset does alone is given in the interface, section "Resets". Inside the
-block this means the following.
+Each reset port passes through ``fbc_rst_sync``, two flops on its own clock, and
+the logic uses the synchronized reset synchronously. The kit's scan flops have
+no asynchronous reset, so the synchronized reset is asserted at the second
+clock edge after the port falls and released at the second edge after the port
+rises, while the clock runs. Hold a reset for at least four cycles of its
+clock. What each reset does alone is given in the interface, section "Resets".
+Inside the block this means the following.
 
-A core reset alone empties the lanes, the staging presence maps, the header
-cache and the tiles, and puts the sequencer in ``SETTLING`` with the clamps
-closed, the tiles in reset and ``pwr_off_req`` low. A ``pwr_good`` that is
-already high counts from the first cycle, so a rail that never went down is
-accepted after ``SETTLE`` cycles without an edge. If ``pwr_good`` falls, the
-sequencer stays clamped and starts the count again. The register-port handshake
-in the core domain is reset, and a request that is still high when the reset
-ends is performed on the reset values.
+A core reset alone empties the lanes, the slots and the header cache and sets
+the registers to their reset values. The sequencer goes to ``RESTART`` with
+every clamp closed, the tile clocks stopped, the tile resets asserted and
+``pwr_off_req`` low. A ``pwr_good`` that is already high counts from the first
+cycle, so a rail that never went down is accepted after ``SETTLE`` cycles
+without an edge. If ``pwr_good`` falls, the sequencer stays clamped and starts
+the count again. The tiles see their reset when their clocks run again in
+``TILE_HOLD``. The header cache sweeps its tag words invalid, so headers held
+in it are dropped. The core side of the register crossing is reset, and a
+request that is still high when the reset ends is performed on the reset
+values.
 
 A register-domain reset alone resets the ``reg_clk`` side of the register
 handshake. It leaves the registers, the sequencer and the ``pwr_*`` output
@@ -415,11 +587,11 @@ synchronizers alone, so ``pwr_sleep_ack`` and ``pwr_off_req`` keep following the
 sequencer.
 
 No port accepts a transfer while the logic behind it is in reset.
-``quadL_ready`` stays low until ``OPEN``, ``bodyL_valid`` and ``hdr_valid`` are
-low, and ``reg_ack`` stays low while either domain of the register port is in
-reset. The first transfer after a reset ends is taken normally, so a register
-request raised in the first ``reg_clk`` cycle after ``rst_reg_n`` is released is
-performed.
+``quadL_ready`` stays low until the lanes open, ``bodyL_valid`` and
+``hdr_valid`` are low, and ``reg_ack`` stays low while either domain of the
+register port is in reset. The first transfer after a reset ends is taken
+normally, so a register request raised in the first ``reg_clk`` cycle after
+``rst_reg_n`` is released is performed.
 
 Clocks and modes
 ----------------
@@ -451,9 +623,10 @@ In scan shift both clocks run at 10 ns (100 MHz) from their own ports.
      - Tile
    * - ``func``
      - both clocks at speed, ``scan_en`` and ``test_mode`` low
-     - clock at speed
+     - clock at speed, ``scan_en`` low
    * - ``sleep``
-     - tiles off, clamp enable held by case analysis, clocks as in ``func``
+     - tiles off, every clamp gate's pass input held low by case analysis,
+       clocks as in ``func``
      - restart window, ``rst_n`` held low by case analysis, clock at speed
    * - ``shift``
      - ``scan_en`` and ``test_mode`` high, both clocks at 10 ns
@@ -462,16 +635,29 @@ In scan shift both clocks run at 10 ns (100 MHz) from their own ports.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a scan flop. Each tile has two chains of its own, and the top has
-four chains on ``core_clk`` and one on ``reg_clk``, so no chain crosses the power
-boundary or a clock domain. Tile scan inputs come straight from top ports, and
-tile scan outputs pass through their clamps. In ``shift`` the clamps are held
-open by ``test_mode``. The port order of the 21 chains is in the interface,
-section "Top ports".
+Every flop is a scan flop. The flow maps each flop to the kit's ``SDFH`` scan
+flop, which has only an inverted output (``QN``). Each chain passes from ``QN``
+to the next flop's scan input, so a bit is inverted at every flop it passes,
+and it arrives at ``scan_out`` inverted when the chain has an odd number of
+flops.
 
-Clock gates are ``fbc_icg`` instances with ``scan_en`` as test enable. One
-gates each subblock buffer entry inside the tile, and one in the top gates each
-tile's clock for the sequencer.
+Each tile has two chains of its own. The flow cuts the placed tile into two
+vertical strips with equal flop counts and walks each strip up and back down,
+so both ends of a chain lie near the tile's pin edge. The current tile netlist
+has 3,664 flops in each chain. The top has four chains on ``core_clk`` and one
+on ``reg_clk``, so no chain crosses the power boundary or a clock domain. In
+top-place-1 they hold 2,539, 2,539, 2,539 and 2,537 flops on ``core_clk`` and
+71 on ``reg_clk``. Tile scan inputs come straight from top ports, and tile scan
+outputs pass through their clamps. In ``shift`` the clamps are held open by
+``test_mode``. The port order of the 21 chains is in the interface, section
+"Top ports".
+
+Clock gates are ``fbc_icg`` instances. In the tile, five gate each subblock
+buffer entry and four gate the transformed quads in ``fbc_planes``, with
+``scan_en`` as test enable. In the top, one gates each tile's clock for the
+sequencer and is placed beside that tile's clock pin, and others load the port
+slices, the issue registers, the spine stages, the header queue and the output
+queue. Their test enable is ``scan_en`` or ``test_mode``.
 
 Power domains and supply
 ------------------------
@@ -480,15 +666,17 @@ The tiles share ``VDD_SW``, which the SoC switches off between frames. The top
 (lanes, staging SRAMs, header cache, registers, sequencer, clamps and tile clock
 gates) is on ``VDD``. ``VSS`` is common and joined in metal. The UPF for each
 level (``fbc_top`` and ``fbc_tile``) states the two domains, their power states
-and the isolation by the top's clamps. The clamps are ordinary AND gates behind
-the wrapper ``fbc_clamp`` in the always-on domain, and they force every tile
-output, scan outputs included, to its idle value. No level shifters are needed,
-and the switch is outside the block. Tiles keep no state through sleep and are
-reset on wake.
+and the isolation by the top's clamps. The clamps (``fbc_clamp``) are one kit
+AND gate on each of a tile's 206 outputs, in the always-on domain, and they
+force every tile output, scan outputs included, to zero, which is the idle
+value of every valid and request. Each lane has its own clamp-enable flop. No
+level shifters are needed, and the switch is outside the block. Tiles keep no
+state through sleep and are reset on wake.
 
-Bumps lie on a 50 um array. Over a tile they carry ``VDD_SW`` and ``VSS`` and
-elsewhere ``VDD`` and ``VSS``, which gives each tile one or two switched-rail
-bumps. IR analysis is fed at every bump of the project's bump map.
+Bumps lie on a 50 um array, 36 in all (6 ``VDD``, 12 ``VDD_SW`` and 18
+``VSS``). Over a tile they carry ``VDD_SW`` and ``VSS`` and elsewhere ``VDD``
+and ``VSS``, which gives each tile one or two switched-rail bumps. The bump map
+is ``flow/top/bumps.csv``, and IR analysis is fed at every bump.
 
 The static drop limit is 3% at 1.25 times peak-load power. Static drop scales
 with current, so this is 3% / 1.25 = 2.4% at peak-load power. Drops at the two
@@ -533,15 +721,19 @@ estimate too.
 Floorplan
 ---------
 
-The die is about 590 x 185 um. A horizontal spine of about 50 um runs across it,
-and four columns of two tiles straddle the spine, a row of four north of it and
-a row of four south. North tiles are placed R0 with their pins on the south
-edge, and south tiles MX with their pins on the north edge, so both keep the
-same pin order along x. Channels between the tiles of a row are at most 12 um
-and plain, with hard placement blockages. An east block, full height and about
-30 um wide, holds the header cache, the registers, the sequencer and the
-north-edge ports. Four 129.6 um tiles, three 12 um channels and the east block
-take 584 um, and two 64.8 um tile rows and the spine take 180 um.
+The die is 618.084 x 192.780 um (top-place-1). A horizontal spine of 50.76 um
+runs across it, and four columns of two tiles straddle the spine, a row of four
+north of it and a row of four south. North tiles are placed R0 with their pins
+on the south edge, and south tiles MX with their pins on the north edge, so
+both keep the same pin order along x. The columns repeat every 148.608 um, so
+the plain channels between the tiles of a row are 10.908 um, with hard placement
+blockages over the tile rows. An east block of 32.83 um, full height, holds the
+header cache, the registers, the sequencer and the north-edge ports.
+
+The floorplan script derives these figures from the tile's outline. The column
+pitch is the tile width plus at least 10 um, rounded up to the 1.728 um grid
+that the placement sites and the M3, M5 and M7 tracks share. The height is two
+tile rows, the spine and a 2.16 um band at each edge.
 
 The south edge abuts the render-output crossbar. Its ports are in the crossbar's
 lane order from west to east, with ``quadL_*`` then ``bodyL_*`` for each lane,
@@ -555,7 +747,7 @@ clock gates.
 
 A column's two lanes carry 658 signals over the south tile (160 for a quad
 stream and 169 for a body stream, with the widths of the interface). M7 has a
-64 nm pitch, so they take about 42 um of M7 tracks across the tile's 129.6 um.
+64 nm pitch, so they take about 42 um of M7 tracks across the tile's 137.70 um.
 The bundles are placed between the planned strap positions.
 
 .. list-table::
@@ -568,31 +760,28 @@ The bundles are placed between the planned strap positions.
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 16
-     - spine, four in each segment
+     - spine, each lane's pair back to back (R0 and MY) in its column's
+       segment
    * - ``fakeram_256x128``
      - 16.72 x 84
      - 1
-     - east block
+     - east block, against the east edge, R0
    * - ``fakeram7_64x21``
      - 5.51 x 11.2
      - 1
-     - east block
+     - east block, above the data SRAM, R0
 
-The macros have every pin on the left edge on M4, so each is placed R0 or MY to
-face its logic.
+The macros have every pin on the left edge on M4, so each is oriented to face
+its logic.
 
 Tile outline
 ~~~~~~~~~~~~
 
 The tile is 2:1 at 56% utilization and pins out on the long edge that faces the
-spine. For a cell area A the outline is W x W/2 with W = sqrt(2 A / 0.56),
-rounded up to whole rows (0.27 um) and whole 54 nm placement sites. The
-planning outline of 129.6 x 64.8 um (240 rows) holds 4,700 um² of cells, about
-0.20 um² for each of 23,000 cells.
-
-The tile has 373 signal pins with the widths of the interface (160 for the
-subblock stream, 169 for the body stream, 35 for the header path and nine
-others). On the 129.6 um edge that is one pin in about seven M5 tracks.
+spine. The floorplan script sums the cell area of the synthesized tile, with
+every flop counted as its scan flop, divides it by 0.56 for the core and solves
+for a 2:1 outline around a 1.08 um margin, in whole rows (0.27 um) and whole
+54 nm sites.
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +789,17 @@ others). On the 129.6 um edge that is one pin in about seven M5 tracks.
    * - Figure
      - Value
      - Measured by
-   * - tile cell area
-     - pending
-     - first tile synthesis, to be recorded in the run record
    * - tile outline
-     - pending
-     - derived from the cell area above
+     - 137.70 x 68.85 um
+     - tile-place-1
+   * - placed utilization
+     - 56.3%
+     - tile-place-1
 
-.. The two "pending" rows are replaced by the measured area and outline, with
-   the name of the run record, when the first tile synthesis has run.
+The tile has 373 signal pins with the widths of the interface (160 for the
+subblock stream, 169 for the body stream, 35 for the header path and nine
+others). On the 137.70 um edge that is one pin in about eight M5 tracks, and
+the pins use M5 and M3.
 
 Layers
 ~~~~~~
@@ -677,70 +868,193 @@ At the top ports the budgets leave this much inside the block:
      - 1.6 ns on ``reg_clk``
      - 2.375 ns
 
-About 2,800 port registers serve the south edge, spread over the 590 um width
-of the die. Their output paths need strong flops or a buffer after them to meet
-0.418 ns, and sign-off checks the clock skew at these registers.
+About 2,800 port registers, one behind or in front of each south-edge pin, are
+spread over the 618 um width of the die, and the quad skid entries, which also
+sample their pins, add 1,264 more. Their output paths need strong flops or a
+buffer after them to meet 0.418 ns, and sign-off checks the clock skew at these
+registers.
 
-Size estimates
---------------
+Sizes
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Estimate (cells)
-     - Sign-off size
+     - Requirements' estimate
+     - Synthesized
+     - Planned size for sign-off
    * - ``fbc_tile``
-     - 23,000 at ``ENTRIES`` = 5 (20,400 at 4, 28,200 at 7)
+     - 23,000
+     - 31,205 flat, 36,563 counted per unit (tile-synth-1)
      - 46,000
    * - ``fbc_top``
-     - 20,000
+     - 17,000
+     - 37,674 counted per unit, tile as a black box
      - 34,000
 
-With eight tiles the block comes to about 204,000 cells and 18 SRAMs. The
-tile's estimate is the sum of its units above. ``ENTRIES`` is set after
-the first synthesis to bring the tile nearest 23,000 cells, within 4 to 7.
-The top's own units come to about 20,000 cells:
+Sign-off accepts a synthesized netlist of up to 1.5 times the planned size, so
+69,000 cells for the tile and 51,000 for the top. With eight tiles the block
+places about 284,000 cells (30,327 a tile in tile-place-1 and 40,887 in
+top-place-1) and 18 SRAMs.
+
+Both levels are above the requirements' estimates. In the tile, tile-synth-1
+gives the reasons. The compactor (8,493 cells against a planned 4,000) and the
+buffer's read multiplexers take most of the difference, each registered module
+output costs an inverter when hierarchy is kept, and the flat adders trade
+cells for depth. The top's own units come to these counts in the flow's
+synthesis:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Count
-     - Cells (estimate)
-   * - ``fbc_lane`` (port registers with skid entries, staging control, replay,
+     - Cells each
+   * - ``fbc_lane`` (quad and body port slices, staging control, replay,
        credit counter)
      - 8
-     - 1,900 each
+     - 3,591, of which 1,730 in its two ``fbc_skid`` slices
    * - ``fbc_clamp``
      - 8
-     - 200 each
-   * - ``fbc_hdr_cache`` (arbiter, deserializer, tag and data pipeline,
-       write-back)
+     - 208
+   * - ``fbc_spine_stage``
+     - 20
+     - 74
+   * - ``fbc_hdr_cache`` (arbiter, deserializer, header queue, engine,
+       write-back and output queue)
      - 1
-     - 1,800
-   * - ``fbc_regs`` and the register-port crossing
+     - 3,913
+   * - ``fbc_regs``
      - 1
-     - 1,000
-   * - ``fbc_pwr_seq`` with the tile clock gates and resets
+     - 725
+   * - ``fbc_reg_cdc``
      - 1
-     - 300
-   * - reset synchronizers and test control
+     - 565
+   * - ``fbc_pwr_seq``
      - 1
-     - 200
+     - 538
 
-This is above the requirements' estimate of 17,000 because every stream that
-crosses a registered boundary needs a skid entry. The sign-off sizes are twice
-the requirements' estimates of 23,000 and 17,000 cells. The design is neither padded
-nor cut to meet an estimate.
+The port slices are the largest difference from the plan. Every stream that
+crosses a registered boundary needs a skid entry, so each lane holds an output
+register and a skid entry of 158 bits on its quad port and of 167 bits on its
+body port. The design is neither padded nor cut to meet an estimate.
 
 Model checking
 --------------
 
-.. Replace this section with the results of the Murphi models of the lane
-   protocol and the header-cache pipeline: what each model covers, what it
-   leaves out, what its writer had to decide, and the counterexamples found.
+The lane protocol and the header-cache pipeline are model-checked in Murphi.
+``make model`` runs ``model/run_murphi.sh``, which generates and compiles each
+verifier with rumur and runs every model against a limit of 300 s. Each model
+runs at two sizes:
 
-Placeholder: the results of the Murphi models of the lane protocol and the
-header-cache pipeline are entered here once the models have run. No result is
-recorded yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - lane
+     - 3 tile indices, 2 subblocks of 1 quad, ``ENTRIES`` 2
+     - 2,564,101
+     - 59 s
+   * - lane
+     - 2 tile indices, 2 subblocks of 2 quads, ``ENTRIES`` 2
+     - 7,203,215
+     - 169 s
+   * - header cache
+     - 1 set, 2 tags, 4-place lines
+     - 1,157,357
+     - 66 s
+   * - header cache
+     - 2 sets, 2 tags, 2-place lines
+     - 949,012
+     - 46 s
+
+All four find no error.
+
+Lane model
+~~~~~~~~~~
+
+The lane model (``model/murphi/lane.m``) is a message model of one lane and its
+tile. A source opens at most two tiles and sends their quads in any order, and
+it may draw a tile again. A pass number travels with each quad, so two drawings
+of one tile can be told apart. The lane stages quads under the slot rules,
+replays subblocks under the credit count and releases slots, the tile encodes
+subblocks in its two contexts, and an arbiter takes finished headers. The SoC
+can request sleep, and the lane drains. A state that a rule does not expect is
+an error. The model checks:
+
+* ownership: a quad is written only into the slot that owns its pass and never
+  over a quad not yet replayed, no two open slots match one quad, and at most
+  one slot of a tile is still filling,
+* data: every replayed quad was staged once, from the slot's own pass,
+* order: subblocks reach each context in order, the bodies of one tile index
+  are never interleaved between passes, and headers of one tile leave in pass
+  order,
+* credits: credits and busy entries always add up to ``ENTRIES``,
+* no deadlock, and from every state the lane can always drain and sleep with
+  nothing left staged or incomplete.
+
+Header-cache model
+~~~~~~~~~~~~~~~~~~
+
+The header-cache model (``model/murphi/hdr_cache.m``) is a cycle model of a
+three-stage engine (tag read, decision, write) with the tag and data tables,
+the write-back unit and the ``hdr_*`` output register. One rule is one cycle,
+with a header, ``hdr_ready`` and a flush write as inputs. A contract-level cache
+takes each header in the order that it enters the engine and queues the
+write-backs that the interface requires, and every beat taken on ``hdr_*`` is
+compared with them. The model checks the line, place, strobe and header of
+every beat, that nothing is written over a place not yet written back, that a
+flush leaves the cache empty, that the tag table matches the contract whenever
+the cache is quiet, and that the cache can always return to empty.
+
+Findings
+~~~~~~~~
+
+What the models found, and what their writer had to decide, became rules of
+the design. All but the fourth come from a counterexample of a variant of a
+model:
+
+* Replay must switch slots. A replay that serves only the older slot deadlocks
+  on the order of review finding DR-1.
+* A tile sends its two finished headers in the order that they finished.
+  Otherwise the newer header of a tile drawn twice can leave first, and the
+  older one is left in the cache.
+* The presence map of a slot stays set until the slot is released. Clearing
+  quads as they are replayed lets a quad of the tile's next drawing join the
+  old slot.
+* The order between a tile's header and its last body beats is free. The
+  model lets the arbiter take a header at any time after its tile completes,
+  and the interface says so.
+* In a pipelined engine, the decision must see the tag word that the write
+  stage writes in the same cycle. Without that bypass a line stays in the
+  cache after a flush, or a write-back reads a place that holds no header.
+* The decision must wait while the single write-back unit still reads the line
+  of its set. Otherwise a header is written over a place not yet written back.
+
+The cache engine as built runs one operation, write-back included, before it
+reads the next tag word, so neither of the last two hazards can arise in it.
+The lane model's counterexamples are directed cases in the top bench's
+``orders`` run, and the cache model's in its ``hdrcoll`` run.
+
+Left out
+~~~~~~~~
+
+The models leave out the following, to keep each run under the limit or
+because the case is outside the protocol:
+
+* duplicate quads, whose outcome the interface leaves open,
+* a sleep request that is cancelled before the acknowledge,
+* order across lanes, since each lane is modelled alone,
+* the lane's port register, skid entry and staging read pipeline,
+* body back-pressure, folded into the one step in which the tile encodes a
+  subblock, sends its body and returns its credit.
+
+The next sizes up did not finish in ten minutes on one thread. The lane model
+with 3 tile indices and 2-quad subblocks explored all 47,131,696 states in
+542 s without an error, but its liveness proof was still running. The
+header-cache model with 2 sets of 4-place lines had explored 39.8 million
+states, with 8.7 million still queued and no error.
