@@ -46,7 +46,8 @@
       "+test=backpressure +seed=7",
       "+test=reset +seed=8",
       "+test=mixed +seed=9",
-      "+test=mixed +seed=10"
+      "+test=mixed +seed=10",
+      "+test=interleave31 +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

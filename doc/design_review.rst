@@ -129,7 +129,7 @@ second review of the plan. Every fix below is part of the specification.
      - major
      - Every subblock starts on a new body beat, and sizes for offsets count
        whole beats. A subblock then takes at most four beats.
-     - ``fbc_tile_tb +test=slots``
+     - ``fbc_tile_tb +test=interleave31``
    * - R2-2
      - A tile is drawn again while its slot is still being replayed. Its new
        quads join the old slot and overwrite staged quads that have not been

@@ -450,9 +450,10 @@ Encoder tile ports
      - the tile's two scan chains
 
 The top sends a subblock only when it holds a credit for that tile, and it holds
-``ENTRIES`` credits after a tile restart. The tile drives ``sb_credit`` at most
-12 cycles after it samples the subblock's first beat, and its last body beat
-leaves at most 16 cycles after that first beat while ``body_ready`` is high,
+``ENTRIES`` credits after a tile restart. Count cycles from the clock edge at
+which the tile samples the subblock's first beat. ``sb_credit`` is sampled at
+the tile's pin at most 12 edges later, and the last body beat is transferred
+(valid and ready both high) at most 16 edges later while ``body_ready`` is high,
 except while the header stall below holds the subblock.
 The tile keeps one running context and one finished-header register for each
 slot. A tile whose finished-header register for that slot is still full when

@@ -32,6 +32,7 @@ tile_runs=(
   "+test=reset +seed=8"
   "+test=mixed +seed=9"
   "+test=mixed +seed=10"
+  "+test=interleave31 +seed=12"
 )
 top_runs=(
   "+test=workload"
@@ -95,7 +96,7 @@ kit_cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asa
 build=${BENCH_BUILD:-build/bench/$bench}
 mkdir -p "$build"
 echo "building fbc_${bench}_tb in $build"
-if ! verilator --binary --timing -Wno-fatal -j 3 --top-module "fbc_${bench}_tb" \
+if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "fbc_${bench}_tb" \
     --Mdir "$build/obj_dir" -o "V$bench" "${sources[@]}" -v "$kit_cells" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20 >&2
   echo "build failed, see $build/build.log" >&2

@@ -15,6 +15,7 @@ module fbc_tile_tb;
   localparam int CREDIT_BOUND = 12;
   localparam int LATENCY_BOUND = 16;
   localparam int HEADER_DELAY = 2;
+  localparam int TOP_CREDIT_CYCLES = 3;
 
   // clock from the period given by the run
   real period_ns = 0.888;
@@ -87,6 +88,7 @@ module fbc_tile_tb;
   int stray_grants_sent = 0;
   int stray_grant_cycle = -100;
   int cycle_limit = 40000;
+  int credit_delay = 0;
 
   // subblock program
   logic [511:0] op_quads [MAX_OPS];
@@ -274,6 +276,24 @@ module fbc_tile_tb;
           end
         end
       end
+      "interleave31": begin
+        credit_delay = TOP_CREDIT_CYCLES;
+        for (int pair = 0; pair < 8; pair++) begin
+          for (int which = 0; which < 2; which++) begin
+            build_quads[which][0] = worst_subblock((pair + which) % 2 == 1);
+            for (int s = 1; s < 16; s++) build_quads[which][s] = family_subblock(FAMILY_NOISE);
+            for (int s = 0; s < 16; s++) begin
+              if (subblock_size(build_quads[which][s]) != (s == 0 ? 31 : 32)) begin
+                fail($sformatf("stimulus: subblock %0d of pair %0d codes to %0d words", s, pair,
+                               subblock_size(build_quads[which][s])));
+              end
+            end
+          end
+          build_tile[0] = new_tile_index();
+          build_tile[1] = build_tile[0] ^ TILE_INDEX_W'(1);
+          emit_pair(1'b1, 0, 0);
+        end
+      end
       "backpressure": begin
         ready_percent = 60;
         ready_bursts = 1'b1;
@@ -353,6 +373,8 @@ module fbc_tile_tb;
   int drive_beat = 0;
   int gap_left = 0;
   int credits = 0;
+  int credit_due [$];
+  int credit_stalls = 0;
   int reset_left = 8;
   int reset_countdown = -1;
   int reset_segment = -1;
@@ -364,7 +386,6 @@ module fbc_tile_tb;
   bit body_was_valid = 1'b0;
   bit body_was_taken = 1'b0;
   logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] body_was_payload = '0;
-  int body_valid_since = 0;
   bit disturbed = 1'b0;
   int idle_free_since = 0;
   int last_event = 0;
@@ -375,6 +396,8 @@ module fbc_tile_tb;
   // figures
   int latency_worst = 0;
   int credit_worst = 0;
+  int bounded_subblocks = 0;
+  int exempt_subblocks = 0;
   int window_first = -1;
   int window_last = -1;
   int window_subblocks = 0;
@@ -416,6 +439,7 @@ module fbc_tile_tb;
     header_beat = 0;
     grant_countdown = -1;
     credits = ENTRIES;
+    credit_due.delete();
     disturbed = 1'b0;
   endtask
 
@@ -491,6 +515,10 @@ module fbc_tile_tb;
     end
   endtask
 
+  // Both bounds count edges from the one at which the tile samples beat 0. A
+  // credit counts at the edge where the top samples sb_credit, and a body beat
+  // at the edge of its transfer, so a tile one cycle late reads 13 or 17.
+
   // a credit came back
   task automatic take_credit();
     int record;
@@ -500,11 +528,13 @@ module fbc_tile_tb;
       return;
     end
     record = record_credit_next % RECORDS;
-    delay = cycle - 1 - record_first[record];
+    delay = cycle - record_first[record];
     record_credit[record] = 1'b1;
     record_credit_next++;
-    credits++;
-    if (credits > ENTRIES) fail($sformatf("credits exceed ENTRIES (%0d)", credits));
+    credit_due.push_back(cycle + credit_delay);
+    if (credits + credit_due.size() > ENTRIES) begin
+      fail($sformatf("credits exceed ENTRIES (%0d)", credits + credit_due.size()));
+    end
     if (!record_exempt[record]) begin
       if (delay > credit_worst) credit_worst = delay;
       if (delay > CREDIT_BOUND) begin
@@ -532,8 +562,10 @@ module fbc_tile_tb;
     end
     record = expect_record[slot] % RECORDS;
     record_beats_left[record]--;
+    if (expect_final[slot] && record_exempt[record]) exempt_subblocks++;
     if (expect_final[slot] && !record_exempt[record]) begin
-      latency = body_valid_since - 1 - record_first[record];
+      bounded_subblocks++;
+      latency = cycle - record_first[record];
       if (latency > latency_worst) latency_worst = latency;
       if (latency > LATENCY_BOUND) begin
         fail($sformatf("last body beat %0d cycles after the first beat, bound %0d", latency, LATENCY_BOUND));
@@ -635,7 +667,6 @@ module fbc_tile_tb;
           fail("body payload changed before the beat was taken");
         end
       end
-      if (body_valid && !(body_was_valid && !body_was_taken)) body_valid_since = cycle;
       taken = body_valid && body_ready;
       if (taken) begin
         take_beat();
@@ -798,6 +829,13 @@ module fbc_tile_tb;
       else op_index = op_count;
     end
 
+    // Hold each returned credit for the top's own share of the loop (credit
+    // register, counter, staging read, issue register) where the run models it.
+    while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      credits++;
+    end
+
     // subblock beats, each subblock with a credit
     if (reset_left > 0) begin
       sb_valid <= 1'($urandom_range(0, 1));
@@ -838,6 +876,8 @@ module fbc_tile_tb;
             reset_segment = op_segment[drive_op];
             reset_countdown = reset_delay[reset_segment];
           end
+        end else begin
+          credit_stalls++;
         end
       end
     end
@@ -886,15 +926,32 @@ module fbc_tile_tb;
       $display("fbc_tile_tb: %0d of %0d resets followed by a subblock in the first cycle", first_cycle_sends, resets_done);
       if (first_cycle_sends == 0) fail("no subblock in the first cycle after a reset");
     end
-    if (test_name == "workload") begin
+    $display("fbc_tile_tb: %0d subblocks held to both bounds, %0d exempt, %0d cycles waiting for a credit",
+             bounded_subblocks, exempt_subblocks, credit_stalls);
+    $display("FIGURE credit_cycles %0d", credit_worst);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+
+    // throughput over the middle of the run
+    if (test_name == "workload" || test_name == "interleave31") begin
       if (window_last > window_first) begin
         pixels_per_cycle = 16.0 * real'(window_subblocks - 1) / real'(window_last - window_first);
       end else begin
         pixels_per_cycle = 0.0;
       end
+      $display("fbc_tile_tb: %0d subblocks in the window from cycle %0d to %0d", window_subblocks, window_first,
+               window_last);
       $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
-      $display("FIGURE latency_cycles %0d", latency_worst);
       if (pixels_per_cycle < 4.0) fail("throughput below four pixels per cycle");
+    end
+
+    // The interleaved run holds every subblock to the bounds with the top's
+    // credit loop, so an exempt subblock or a wait for a credit is a failure.
+    if (test_name == "interleave31") begin
+      if (exempt_subblocks > 0) fail($sformatf("%0d subblocks escaped the bounds", exempt_subblocks));
+      if (bounded_subblocks != op_count) begin
+        fail($sformatf("%0d of %0d subblocks held to the bounds", bounded_subblocks, op_count));
+      end
+      if (credit_stalls > 0) fail($sformatf("the credit loop held back a subblock for %0d cycles", credit_stalls));
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
