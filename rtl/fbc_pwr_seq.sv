@@ -51,6 +51,8 @@ module fbc_pwr_seq
   } state_t;
 
   state_t      state;
+  logic        clamp_request;
+  logic        credit_request;
   logic [15:0] count;
   logic [2:0]  tile_index;
   logic [3:0]  prescale;
@@ -68,30 +70,48 @@ module fbc_pwr_seq
   assign awake = state == OPEN || state == DRAIN || state == CLOSE;
   assign asleep = state == ASLEEP || state == WAKE_WAIT;
 
-  // Mark these flops kept, so that synthesis does not merge the eight clamp
-  // enable copies. Each copy is placed beside its own lane's clamps.
+  // copy the clamp request to each lane
+  // The copies are kept apart, so that each is placed beside its own lane's
+  // clamps; the request reaches them over the die in a cycle of its own.
   (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_enable <= '1;
+    end else begin
+      clamp_enable <= {LANES{clamp_request}};
+    end
+  end
+
+  // load the credits in the cycle the clamps open
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_load <= 1'b0;
+    end else begin
+      credit_load <= credit_request;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RESTART;
       count <= '0;
       tile_index <= '0;
-      clamp_enable <= '1;
+      clamp_request <= 1'b1;
       tile_clock_enable <= '0;
       tile_reset_n <= '0;
       lanes_open <= 1'b0;
-      credit_load <= 1'b0;
+      credit_request <= 1'b0;
       off_request <= 1'b0;
       sleep_acknowledge <= 1'b0;
       rail_fault_set <= 1'b0;
     end else begin
-      credit_load <= 1'b0;
+      credit_request <= 1'b0;
       rail_fault_set <= 1'b0;
 
       if (tiles_powered && !power_good) begin
         // Close the clamps at once when the rail drops under running tiles,
         // then restart as after a core reset
-        clamp_enable <= '1;
+        clamp_request <= 1'b1;
         tile_clock_enable <= '0;
         tile_reset_n <= '0;
         lanes_open <= 1'b0;
@@ -126,9 +146,9 @@ module fbc_pwr_seq
             if (count < 16'(stagger_cycles)) begin
               count <= count + 16'd1;
             end else if (tile_index == 3'(LANES - 1)) begin
-              clamp_enable <= '0;
+              clamp_request <= 1'b0;
               lanes_open <= 1'b1;
-              credit_load <= 1'b1;
+              credit_request <= 1'b1;
               sleep_acknowledge <= 1'b0;
               state <= OPEN;
             end else begin
@@ -160,7 +180,7 @@ module fbc_pwr_seq
             if (count != 16'd2) begin
               count <= count + 16'd1;
             end else if (sleep_request && drained) begin
-              clamp_enable <= '1;
+              clamp_request <= 1'b1;
               state <= CLOCKS_OFF;
             end else begin
               lanes_open <= 1'b1;
