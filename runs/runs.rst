@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow on the commit named in its record. Slack is at
+SS with the functional constraints, 25 ps setup uncertainty and 5% derates;
+hold is at the corner named. Placement figures use estimated parasitics and
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-synth-1
+     - fbc_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile-synth-1`
+   * - tile-place-1
+     - fbc_tile
+     - placement
+     - -45.4
+     - -326.6
+     - n/a
+     - n/a
+     - n/a
+     - 5,085
+     - :doc:`tile-place-1`
+   * - tile-place-2
+     - fbc_tile
+     - placement
+     - +12.5
+     - 0
+     - +29.8 (SS)
+     - n/a
+     - n/a
+     - 5,085
+     - :doc:`tile-place-1`
+   * - top-place-1
+     - fbc_top
+     - placement
+     - +8.9
+     - 0
+     - +34.5 (SS)
+     - n/a
+     - n/a
+     - 88,352
+     - :doc:`top-place-1`
+   * - tile-place-3
+     - fbc_tile
+     - placement
+     - +27.6
+     - 0
+     - +29.8 (SS)
+     - n/a
+     - n/a
+     - 5,085
+     - :doc:`tile-place-1`
+   * - top-place-2
+     - fbc_top
+     - placement
+     - -46.9
+     - -46.9
+     - +49.1 (SS)
+     - n/a
+     - n/a
+     - 88,679
+     - :doc:`top-place-2`
+   * - top-place-3
+     - fbc_top
+     - placement
+     - -40.6
+     - -159.7
+     - +48.7 (SS)
+     - n/a
+     - n/a
+     - 88,700
+     - :doc:`top-place-2`
+   * - top-place-4
+     - fbc_top
+     - placement
+     - +7.2
+     - 0
+     - +49.2 (SS)
+     - n/a
+     - n/a
+     - 88,675
+     - :doc:`top-place-2`
