@@ -67,7 +67,7 @@ ideal clocks.
      - +29.8 (SS)
      - n/a
      - n/a
-     - 5,085
+     - 5,110
      - :doc:`tile-place-1`
    * - top-place-2
      - fbc_top
