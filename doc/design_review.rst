@@ -67,8 +67,9 @@ second review of the plan. Every fix below is part of the specification.
        a fall while awake closes the clamps and sets ``rail_fault``, and a wake
        time-out sets ``wake_timeout``.
      - ``fbc_top_tb +test=sleep`` (early wake, fall while awake),
-       ``fbc_top_tb +test=regs`` (wake time-out). The four-state simulation
-       is not written yet.
+       ``fbc_top_tb +test=regs`` (wake time-out), and the four-state runs
+       ``early_wake``, ``rail_fault`` and ``lost_rail`` of
+       ``scripts/power_sim.sh``
    * - DR-7
      - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
        ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
@@ -156,7 +157,8 @@ second review of the plan. Every fix below is part of the specification.
      - The sequencer resets to a clamped restart state with ``pwr_off_req``
        low. It accepts ``pwr_good`` held high for the settle time without an
        edge, and if ``pwr_good`` falls it stays clamped and starts again.
-     - ``fbc_top_tb +test=resets``
+     - ``fbc_top_tb +test=resets``, four-state run ``core_reset`` of
+       ``scripts/power_sim.sh``
    * - R2-5
      - A subblock of 10 words, one with constant Y and every plane of Co, Cg
        and A, and one of opaque colour noise. With packing across subblocks
@@ -166,3 +168,17 @@ second review of the plan. Every fix below is part of the specification.
        same sequence reaches 23, and it stays a directed test.
      - ``fbc_tile_tb +test=case5``, placement timing of run tile-place-2 in
        record tile-place-1. Routed timing is not yet recorded.
+   * - R3-1
+     - Found by the four-state simulation. ``pwr_good`` falls while the tiles
+       are awake and their outputs become unknown at once. The fall passes a
+       synchronizer and two registers, so the clamps close four core cycles
+       later, and unknowns reach the lanes' body slices, credit and header
+       stages in the meantime.
+     - major
+     - The interface requires ``pwr_good`` to fall at least eight core cycles
+       before ``VDD_SW`` leaves its operating range, and the clamps close
+       within five. A clamp driven straight from the pin was not chosen,
+       because it would put an unbounded asynchronous path into every clamp
+       and the always-on flops behind it.
+     - four-state run ``rail_fault`` of ``scripts/power_sim.sh`` with the
+       eight-cycle lead (it fails with a lead of three cycles)

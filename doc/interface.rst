@@ -10,7 +10,9 @@ Top ports
 
 All stream ports are on ``core_clk`` (port ``clk_core``). A transfer takes
 place on a rising edge where valid and ready are both high. Valid never
-depends on ready, and a payload is held until it is taken.
+depends on ready, and a payload is held until it is taken. While valid is low,
+the payload that goes with it is undefined, and after a reset it stays
+unknown in a four-state simulation until the first transfer.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +344,12 @@ accept quads.
 
 A ``pwr_good`` that does not rise within ``WAKE_TIMEOUT`` sets
 ``STATUS.wake_timeout``. The sequencer goes on waiting. A ``pwr_good`` that
-falls while the tiles are awake closes the clamps at once, stops the tile
-clocks, asserts the tile resets and sets ``STATUS.rail_fault``. The sequencer
+falls while the tiles are awake closes the clamps within five core cycles,
+stops the tile clocks, asserts the tile resets and sets ``STATUS.rail_fault``.
+The fall passes a two-flop synchronizer and two registers before it reaches the
+clamps, so ``pwr_good`` must fall at least eight core cycles (7.1 ns) before
+``VDD_SW`` leaves its operating range. A tile output that becomes unknown
+sooner can reach the always-on flops. The sequencer
 then restarts the tiles as on a core reset. Work that was in the tiles is lost,
 and the bodies and headers of those tiles are incomplete.
 

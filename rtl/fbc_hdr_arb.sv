@@ -48,9 +48,9 @@ module fbc_hdr_arb
     found = 1'b0;
     pick = last;
     for (int step = 1; step <= LANES; step++) begin
-      if (!found && candidate[3'(int'(last) + step)]) begin
+      if (!found && candidate[last + 3'(step)]) begin
         found = 1'b1;
-        pick = 3'(int'(last) + step);
+        pick = last + 3'(step);
       end
     end
   end

@@ -184,7 +184,7 @@ module fbc_pwr_seq
               state <= CLOCKS_OFF;
             end else begin
               lanes_open <= 1'b1;
-              state <= sleep_request ? DRAIN : OPEN;
+              state <= state_t'(sleep_request ? DRAIN : OPEN);
             end
           end
           CLOCKS_OFF: begin
