@@ -9,6 +9,9 @@ PYTHON ?= python3
 YOSYS := YOSYS_MAX_THREADS=4 yosys -q
 OPENROAD := openroad -no_init -exit -threads 4
 OPENROAD_PYTHON := openroad -no_init -python -exit -threads 4
+BACKEND_THREADS ?= 8
+OPENROAD_BACKEND := openroad -no_init -exit -threads $(BACKEND_THREADS)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNOFF ?= signoff
 
 # Add ",mutants" to a level's landing run once its bench passes
@@ -34,6 +37,7 @@ define level
 $(1)_rtl := $$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(3))
 $(1)_pins := $$(shell sed -n 's/^set pin_script //p' $(2))
 $(1)_own := $$(filter-out %.txt,$$(wildcard $$(dir $(2))*)) $$(wildcard flow/constraints/$(1)_*.sdc)
+$(1)_vt := $$(shell sed -n 's/^set synth_vt {\(.*\)}/\1/p' $(2))
 $(1)_env := SETTINGS=$(2) OUT_DIR=build/$(1)
 $(1)_early ?= build/$(1)/3_place.odb
 $(1)_mutants ?= $(MUTANTS)
@@ -71,11 +75,43 @@ build/$(1)/3_place.odb: build/$(1)/place.stamp
 	$$($(1)_env) $(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $$($(1)_logs)/3_2_scan.log
 	$$($(1)_env) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $$($(1)_logs)/3_3_detail.log
 
+build/$(1)/cts.stamp: build/$(1)/3_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/cts.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
+
+build/$(1)/4_cts.odb: build/$(1)/cts.stamp
+	$$($(1)_env) $(OPENROAD_BACKEND) flow/cts.tcl 2>&1 | tee $$($(1)_logs)/4_cts.log
+
+build/$(1)/route.stamp: build/$(1)/4_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/route.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
+
+build/$(1)/5_route.odb: build/$(1)/route.stamp
+	$$($(1)_env) $(OPENROAD_BACKEND) flow/route.tcl 2>&1 | tee $$($(1)_logs)/5_route.log
+
+# Fill, then the database, DEF, netlist and SPEF together
+build/$(1)/final.stamp: build/$(1)/5_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< flow/final.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
+
+build/$(1)/6_final.odb: build/$(1)/final.stamp
+	$$($(1)_env) $(OPENROAD_BACKEND) flow/final.tcl 2>&1 | tee $$($(1)_logs)/6_final.log
+
+# Stream the cells' own layout into the routed DEF, and draw it
+build/$(1)/gds.stamp: build/$(1)/6_final.odb FORCE
+	@$(PYTHON) flow/stamp.py $$@ $$< build/$(1)/6_final.def flow/gds.py flow/layout_image.py
+
+build/$(1)/6_final.gds: build/$(1)/gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py build/$(1)/6_final.def $$@ $$($(1)_vt) 2>&1 | tee $$($(1)_logs)/6_gds.log
+	$(KLAYOUT_PYTHON) flow/layout_image.py $$@ build/$(1)/6_final.png 900
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-slvt $(1)-early $(1)-function
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-signoff
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_3_pins.odb
 $(1)-pdn: build/$(1)/2_4_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
 
 # Floorplan and scan targets, and the SLVT share
 $(1)-check: build/$(1)/3_place.odb
@@ -90,6 +126,10 @@ $(1)-function:
 
 $(1)-early: $$($(1)_early)
 	$(SIGNOFF) run signoff/$(1).toml -j 4 --early $$< --out build/ci/$(1)_early
+
+# Whole sign-off on the routed level
+$(1)-signoff: build/$(1)/6_final.gds
+	$(SIGNOFF) run signoff/$(1).toml -j $(BACKEND_THREADS)
 endef
 
 $(eval $(call level,fbc_tile,flow/tile/settings.tcl,designs/fbc_tile.json))
@@ -97,7 +137,27 @@ $(eval $(call level,fbc_tile,flow/tile/settings.tcl,designs/fbc_tile.json))
 # The top's own stages and settings
 -include flow/top.mk
 
-# Landing checks, counted step by step
+# Tile views from the routed tile, one corner a session. This recipe takes
+# the place of the top's, which reads the placed tile. CI passes the placed
+# database, and its views then rest on placement estimates.
+fbc_tile_views_odb ?= build/fbc_tile/6_final.odb
+fbc_tile_views_spef := $(if $(filter %/6_final.odb,$(fbc_tile_views_odb)),build/fbc_tile/6_final.spef)
+fbc_tile_views_env := SETTINGS=flow/tile/settings.tcl VIEW_ODB=$(fbc_tile_views_odb) \
+  VIEW_SPEF=$(fbc_tile_views_spef) VIEW_DIR=build/fbc_tile/views
+
+build/fbc_tile/views_source.stamp: $(fbc_tile_views_odb) FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(fbc_tile_views_spef) flow/tile_views.tcl flow/kit.tcl flow/tile/settings.tcl \
+	  flow/constraints/fbc_tile_func.sdc
+
+build/fbc_tile/views/fbc_tile.lef: build/fbc_tile/views_source.stamp
+	@mkdir -p build/fbc_tile/views build/fbc_tile/logs
+	CORNER=SS $(fbc_tile_views_env) $(OPENROAD_BACKEND) flow/tile_views.tcl 2>&1 | tee build/fbc_tile/logs/7_views_SS.log
+	CORNER=TT $(fbc_tile_views_env) $(OPENROAD_BACKEND) flow/tile_views.tcl 2>&1 | tee build/fbc_tile/logs/7_views_TT.log
+	CORNER=FF $(fbc_tile_views_env) $(OPENROAD_BACKEND) flow/tile_views.tcl 2>&1 | tee build/fbc_tile/logs/7_views_FF.log
+
+# Landing checks, counted step by step. The top reads the placed tile's
+# views here, so that CI needs no routing.
+CI_VARS ?= fbc_tile_views_odb=build/fbc_tile/3_place.odb
 CI_STEPS ?= model-test fbc_tile-function fbc_top-function \
   fbc_tile-synth fbc_tile-floorplan fbc_tile-pdn fbc_tile-place \
   fbc_tile-check fbc_tile-slvt fbc_tile-early fbc_top-early
@@ -107,7 +167,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \

@@ -99,3 +99,43 @@ ideal clocks.
      - n/a
      - 88,675
      - :doc:`top-place-2`
+   * - tile-cts-1
+     - fbc_tile
+     - clock tree
+     - +19.6
+     - 0
+     - +17.2 (FF)
+     - n/a
+     - n/a
+     - 5,934
+     - :doc:`fbc_tile-cts`
+   * - tile-cts-2
+     - fbc_tile
+     - clock tree
+     - +7.8
+     - 0
+     - +6.5 (FF)
+     - n/a
+     - n/a
+     - 5,545
+     - :doc:`fbc_tile-cts`
+   * - tile-route-1
+     - fbc_tile
+     - global route
+     - +10.6
+     - 0
+     - +6.8 (FF)
+     - 0
+     - n/a
+     - 5,545
+     - :doc:`fbc_tile-route`
+   * - tile-route-2
+     - fbc_tile
+     - sign-off
+     - +18.8
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 5,545
+     - :doc:`fbc_tile-route`

@@ -20,7 +20,4 @@ sequencer that drives their enables. They are now placed fixed beside each
 tile's clock pin by the floorplan script, because their output is the tile's
 clock.
 
-.. image:: top-place-1.png
-   :width: 600
-
 Not checked in this run: the clock tree, routing, IR drop and hold at FF.

@@ -65,4 +65,11 @@ is now a body output port:
      - 0
      - lane 6 body register to ``body6_data[42]``
 
+.. image:: top-place.png
+   :width: 600
+
+The picture shows top-place-4: the tiles' outlines in the north and south
+rows, the staging regfiles in the spine and the header cache's SRAMs in the
+east block.
+
 Hold is reported at SS only; the placement stages do not load the FF corner.
