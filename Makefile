@@ -158,7 +158,7 @@ build/fbc_tile/views/fbc_tile.lef: build/fbc_tile/views_source.stamp
 # Landing checks, counted step by step. The top reads the placed tile's
 # views here, so that CI needs no routing.
 CI_VARS ?= fbc_tile_views_odb=build/fbc_tile/3_place.odb
-CI_STEPS ?= model-test fbc_tile-function fbc_top-function \
+CI_STEPS ?= model-test power-sim fbc_tile-function fbc_top-function \
   fbc_tile-synth fbc_tile-floorplan fbc_tile-pdn fbc_tile-place \
   fbc_tile-check fbc_tile-slvt fbc_tile-early fbc_top-early
 
@@ -177,9 +177,13 @@ ci:
 	test $$failed -eq 0
 
 # Reference model: unit tests in CI, Murphi models outside it
-.PHONY: model model-test
+.PHONY: model model-test power-sim
 model-test:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
 model:
 	bash model/run_murphi.sh
+
+# Four-state power simulation of the top in Icarus
+power-sim:
+	bash scripts/power_sim.sh

@@ -31,6 +31,15 @@ puts "synth: reading [llength $::env(RTL_FILES)] RTL files for $design"
 read_slang -j 4 --keep-hierarchy --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Map register arrays to flops by word and bit before optimization can widen
+# them into memory rows, which would rename their flops and break the
+# register pairing of the RTL comparison
+yosys proc
+memory_dff
+memory_collect
+memory_map
+opt_clean
+
 # Drop initial values, which no flop holds at power-up
 setattr -unset init
 

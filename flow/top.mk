@@ -17,16 +17,6 @@ fbc_top-pdn: build/fbc_top/2_3_pdn.odb
 fbc_top-pins: build/fbc_top/2_4_pins.odb
 fbc_top-place: build/fbc_top/3_place.odb build/fbc_top/3_place.png
 
-# Tile abstract and timing views, one corner a session
-build/fbc_tile/views.stamp: build/fbc_tile/3_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/top/tile_views.tcl flow/kit.tcl flow/constraints/fbc_tile_func.sdc
-
-$(tile_views)/fbc_tile.lef: build/fbc_tile/views.stamp
-	@mkdir -p $(tile_views) $(top_logs)
-	CORNER=SS OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_SS.log
-	CORNER=TT OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_TT.log
-	CORNER=FF OUT_DIR=$(tile_views) $(OPENROAD) flow/top/tile_views.tcl 2>&1 | tee $(top_logs)/0_tile_views_FF.log
-
 # Synthesis with the tile and the SRAMs as black boxes from their Liberty
 build/fbc_top/synth.stamp: $(tile_views)/fbc_tile.lef build/kit/fakeregfile_128x64.lib FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/synth.tcl flow/top/synth.tcl flow/kit.tcl flow/unit_cells.py $(top_settings) \
