@@ -1,7 +1,7 @@
 tile-place-1 and tile-place-2: reset port at placement
 ======================================================
 
-The first placement of the full tile (ENTRIES = 4, 2:1 outline of
+The first placement of the full tile (commit c778c98, ENTRIES = 4, 2:1 outline of
 137.70 x 68.85 um at 56.3%) missed setup by 45.4 ps, TNS -326.6 ps. Every
 failing path started at the ``rst_n`` port:
 
@@ -25,7 +25,7 @@ the pin. The next placement is recorded with the clock-tree run.
 SLVT cells were 10.9% of the placed cells (3,305 of 30,327), against the limit
 of 35%.
 
-tile-place-3 placed the tile again with the registered reset. Setup met with
+tile-place-3 placed the tile again with the registered reset (commit 217e09a). Setup met with
 +27.6 ps and TNS 0, and hold with +29.8 ps at SS. The worst path now starts at
 ``body_ready``, which loads the body output register and its skid entry:
 

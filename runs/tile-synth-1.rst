@@ -7,7 +7,7 @@ that brings the tile nearest the estimate of 23,000 cells. Throughput does not
 depend on it, because four credits cover the 16-cycle credit loop.
 
 The complete tile RTL was synthesized flat by Yosys and mapped at SS (RVT
-flops, LVT logic) for three values, on the commit that added the tile:
+flops, LVT logic) for three values, on commit 37151f1, which added the tile:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 top-place-1: first placement of the top
 =======================================
 
-The top was synthesized with the tile as a black box (Liberty written from the
+On commit 5db4401, the top was synthesized with the tile as a black box (Liberty written from the
 placed tile) and placed on the planned floorplan, derived from the tile's
 outline: die 618.084 x 192.780 um, spine 50.76 um, channels 10.908 um, east
 block 32.83 um. 40,887 standard cells were placed, 10,225 of them scan flops,

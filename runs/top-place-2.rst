@@ -6,7 +6,7 @@ empty flag, which the sequencer reads, and eight clamp-enable copies, one per
 lane. Both cross the die between the lanes and the east block, and the first
 two placements after them missed setup on exactly those wires.
 
-top-place-2 missed by 46.9 ps on one path. The lane's empty flag took
+top-place-2 (commit 3afd069) missed by 46.9 ps on one path. The lane's empty flag took
 ``quad0_valid`` straight from the pin through an AND tree to a flop that the
 placer put toward the sequencer:
 
@@ -22,7 +22,7 @@ sequencer already waits two cycles after closing the lanes before it judges
 them again, which covers the extra cycle (the top bench's sleep, resets and
 orders runs pass on eight seeds each).
 
-top-place-3 missed by 40.6 ps, TNS -159.7 ps, from lane 7's empty flag through
+top-place-3 (commit 4bce654) missed by 40.6 ps, TNS -159.7 ps, from lane 7's empty flag through
 the sequencer's state logic to lane 0's clamp-enable copy, about 550 um west:
 
 .. code-block:: text
@@ -35,7 +35,7 @@ The sequencer now decides into one clamp request and one credit request, and
 each lane's copies load from them a cycle later, so the long wire has a cycle
 of its own. The clamps therefore close one cycle later on a rail fault.
 
-top-place-4 met setup with +7.2 ps, TNS 0, and hold with +49.2 ps at SS, with
+top-place-4 (commit bd96147) met setup with +7.2 ps, TNS 0, and hold with +49.2 ps at SS, with
 37,166 cells counted per unit and a design area of 88,675 um2. The worst path
 is now a body output port:
 
