@@ -122,7 +122,7 @@ $(1)-slvt: build/$(1)/3_place.odb
 
 # Sign-off on sources, and on the placed or synthesized level
 $(1)-function:
-	$(SIGNOFF) run signoff/$(1).toml -j 4 --only lock,design,bench$$($(1)_mutants) --out build/ci/$(1)_function
+	$(SIGNOFF) run signoff/$(1).toml -j 4 --only lock,design,bench,coverage$$($(1)_mutants) --out build/ci/$(1)_function
 
 $(1)-early: $$($(1)_early)
 	$(SIGNOFF) run signoff/$(1).toml -j 4 --early $$< --out build/ci/$(1)_early

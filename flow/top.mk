@@ -54,7 +54,7 @@ build/fbc_top/3_place.png: build/fbc_top/3_place.odb
 
 # Sign-off on sources, and on the synthesized or placed top
 fbc_top-function:
-	$(SIGNOFF) run signoff/fbc_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/fbc_top_function
+	$(SIGNOFF) run signoff/fbc_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/fbc_top_function
 
 fbc_top-early: $(FBC_TOP_EARLY)
 	$(SIGNOFF) run signoff/fbc_top.toml -j 4 --early $< --out build/ci/fbc_top_early
