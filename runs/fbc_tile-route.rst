@@ -1,5 +1,5 @@
-tile-route-1 and tile-route-2: routing, GDS and the first sign-off
-=================================================================
+tile-route-1 to tile-route-3: routing, GDS and sign-off
+=======================================================
 
 These runs were made on commit bb61462 with the back-end stages added and not
 yet committed. The tile was routed from the tree of tile-cts-2 with signals on
@@ -135,3 +135,61 @@ memories to flops right after reading the RTL (``proc``, ``memory_dff``,
 or the check.
 
 Not checked here: flat timing with the top, and the top built on these views.
+
+tile-route-3: synthesis that keeps register arrays by word and bit
+------------------------------------------------------------------
+
+The rtl check of tile-route-2 failed on 131 registers, because synthesis had
+widened ``u_compact.accumulator`` and ``u_planes.keep_counts`` into memory
+rows and renamed their flops (``accumulator[0][100]``). Synthesis now maps
+register arrays to flops right after reading the RTL. tile-route-3 rebuilt the
+tile from synthesis to GDS on commit 4616516 with the flow otherwise unchanged
+(53 minutes on 4 and 8 threads) and ran the whole sign-off with ``--record``:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 5 items passed, 464 s
+           fail registers: 1 of 7351 registers' next states differ from the RTL: u_ctrl.body_strobe[0]
+   SIGNOFF OPEN fbc_tile (not signed off): 26 passed; open: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The arrays now pair register by register. The one register left is a
+different case: word 0 of every emitted beat is strobed, so synthesis
+replaced the unreset ``u_ctrl.skid_strobe[0]`` by a constant 1, and the
+comparison starts both designs from free states in which the skid can be full
+with that bit clear. No input sequence reaches such a state, all 204 outputs
+are proved equal, and equiv and gatesim pass. A reset on ``skid_strobe`` will
+remove the difference at the next synthesis; it is listed in
+``signoff/pending`` until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-2
+     - tile-route-3
+   * - Setup WNS at SS, FF (ps)
+     - +18.8, +211.3
+     - +3.0, +133.0
+   * - Hold at FF, SS (ps)
+     - +3.7, +23.4
+     - +4.4, +26.9
+   * - Static drop, VDD and VSS
+     - 0.34%, 0.37%
+     - 0.32%, 0.29%
+   * - Power
+     - 13.2 mW
+     - 13.2 mW
+   * - Placed cells, utilization
+     - 35,156, 61.3%
+     - 34,707, 61.0%
+   * - Router and deck DRC
+     - 0, 0
+     - 0, 0
+   * - rtl check
+     - 131 registers open
+     - 1 register open
+
+Setup at SS is thinner than in tile-route-2 (+3.0 ps against +18.8 ps) with
+the same constraints, from a different netlist and placement. Flat timing of
+the top may lose 4 to 6 ps of hold inside a block, which the +4.4 ps at FF
+does not cover; flat timing has not been run.

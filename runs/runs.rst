@@ -28,7 +28,7 @@ ideal clocks.
      - n/a
      - n/a
      - n/a
-     - :doc:`tile-synth-1`
+     - tile-synth-1
    * - tile-place-1
      - fbc_tile
      - placement
@@ -38,7 +38,7 @@ ideal clocks.
      - n/a
      - n/a
      - 5,085
-     - :doc:`tile-place-1`
+     - tile-place-1
    * - tile-place-2
      - fbc_tile
      - placement
@@ -48,7 +48,7 @@ ideal clocks.
      - n/a
      - n/a
      - 5,085
-     - :doc:`tile-place-1`
+     - tile-place-1
    * - top-place-1
      - fbc_top
      - placement
@@ -58,7 +58,7 @@ ideal clocks.
      - n/a
      - n/a
      - 88,352
-     - :doc:`top-place-1`
+     - top-place-1
    * - tile-place-3
      - fbc_tile
      - placement
@@ -68,7 +68,7 @@ ideal clocks.
      - n/a
      - n/a
      - 5,110
-     - :doc:`tile-place-1`
+     - tile-place-1
    * - top-place-2
      - fbc_top
      - placement
@@ -78,7 +78,7 @@ ideal clocks.
      - n/a
      - n/a
      - 88,679
-     - :doc:`top-place-2`
+     - top-place-2
    * - top-place-3
      - fbc_top
      - placement
@@ -88,7 +88,7 @@ ideal clocks.
      - n/a
      - n/a
      - 88,700
-     - :doc:`top-place-2`
+     - top-place-2
    * - top-place-4
      - fbc_top
      - placement
@@ -98,7 +98,7 @@ ideal clocks.
      - n/a
      - n/a
      - 88,675
-     - :doc:`top-place-2`
+     - top-place-2
    * - tile-cts-1
      - fbc_tile
      - clock tree
@@ -108,7 +108,7 @@ ideal clocks.
      - n/a
      - n/a
      - 5,934
-     - :doc:`fbc_tile-cts`
+     - fbc_tile-cts
    * - tile-cts-2
      - fbc_tile
      - clock tree
@@ -118,7 +118,7 @@ ideal clocks.
      - n/a
      - n/a
      - 5,545
-     - :doc:`fbc_tile-cts`
+     - fbc_tile-cts
    * - tile-route-1
      - fbc_tile
      - global route
@@ -128,7 +128,7 @@ ideal clocks.
      - 0
      - n/a
      - 5,545
-     - :doc:`fbc_tile-route`
+     - fbc_tile-route
    * - tile-route-2
      - fbc_tile
      - sign-off
@@ -138,4 +138,14 @@ ideal clocks.
      - 0
      - 0
      - 5,545
-     - :doc:`fbc_tile-route`
+     - fbc_tile-route
+   * - tile-route-3
+     - fbc_tile
+     - sign-off
+     - +3.0
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 5,478
+     - fbc_tile-route

@@ -19,17 +19,21 @@ in the east block.
 ## Status
 
 The design is **not signed off**. Both levels are placed at full size on their
-planned floorplans and meet setup at SS after placement. The tile has been
-routed to GDS once. The top has not yet been taken beyond placement, and the
-IR-drop, flat-timing and scan-shift checks have not run. The open items are
-listed below and in `signoff/pending`.
+planned floorplans and meet setup at SS after placement. The tile is routed to
+GDS, and its whole sign-off run ends SIGNOFF OPEN: 26 checks pass, and one
+register of the RTL comparison is open (`signoff/pending`). The top has not yet
+been taken beyond placement, and flat timing and the scan-shift simulation
+have not run.
 
-Figures below come from the runs named, recorded in `runs/`. The placement and
-bench figures are from commit `bd96147`, and the later commits change no logic
-that they measure.
+Figures below come from the runs named, recorded in `runs/`. The routed tile
+and its sign-off are from commit `4616516`. The placement and bench figures
+are from commit `bd96147`, and the later commits change no logic that they
+measure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
+| Core clock, setup after extraction, tile, SS / TT / FF | 0.888 ns, WNS 0 | +3.0 / +91.6 / +133.0 ps | tile-route-3 |
+| Hold after extraction, tile, FF | 0 | +4.4 ps | tile-route-3 |
 | Core clock, setup at SS after placement, tile | 0.888 ns, WNS 0 | +27.6 ps, TNS 0 | tile-place-3 |
 | Core clock, setup at SS after placement, top | 0.888 ns, WNS 0 | +7.2 ps, TNS 0 | top-place-4 |
 | Hold at SS after placement, tile and top | 0 | +29.8 ps, +49.2 ps | tile-place-3, top-place-4 |
@@ -42,8 +46,11 @@ that they measure.
 | Channels between tiles | 12 um | 10.908 um | top-place-1 |
 | Tile size, `ENTRIES` 4 to 7 | about 23,000 cells | 31,205 cells at `ENTRIES` = 4 | tile-synth-1 |
 | Top size | about 17,000 cells | 37,166 cells | top-place-4 |
-| Static IR drop, each rail | 0.6% tile, 1.8% top | not run | |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | not reached | |
+| Static IR drop, tile, VDD and VSS | 0.6% | 0.32%, 0.29% | tile-route-3 |
+| Static IR drop, top | 1.8% | not run | |
+| Tile DRC and LVS | clean | clean | tile-route-3 |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 98.7%, 98.3% | CI |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile OPEN (rtl, one register); top not run | tile-route-3 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
 or cut to meet them. The reasons are in the records tile-synth-1 and
@@ -63,13 +70,17 @@ Closed so far:
 * both floorplans, the bump map (`flow/top/bumps.csv`), both pin orders
   (`flow/tile/pin_order.txt`, `flow/top/south_pin_order.txt`) and the UPF
   (`upf/`, which no tool here reads)
+* the tile routed to GDS from `make`, with its whole sign-off run (the routed
+  tile is pictured in `runs/fbc_tile-layout.png`)
 
 Open:
 
-* the top's clock tree, routing, GDS and sign-off run
-* the tile's sign-off misses, listed in `signoff/pending`
-* static IR drop at both levels, flat timing across the hierarchy, the scan
-  shift simulation through every chain, coverage in CI and the RTL freeze
+* the tile's one open register in the RTL comparison (`signoff/pending`):
+  synthesis replaces an unreset register that always holds 1 by a constant
+* the top's clock tree, routing, GDS, IR drop and sign-off run
+* flat timing across the hierarchy (the tile's +4.4 ps of hold at FF may not
+  cover the 4 to 6 ps that flat timing can lose), the scan shift simulation
+  through every chain, and the RTL freeze
 * pairs of tiles interleaved quad by quad reach 30.6 pixels per clock, because
   a slot is released only after its sixteenth subblock is read (the
   specification lists the source orders that hold 32)
@@ -83,7 +94,7 @@ The flow reads the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (`make ci`): model tests, both benches and mutants, the tile flow through placement with its floorplan check, early sign-off of both levels |
+| `bash .ci/run` | the landing checks (`make ci`): model tests, the power simulation, both benches with coverage and mutants, the tile flow through placement with its floorplan and SLVT checks, early sign-off of both levels |
 | `make fbc_tile-place`, `make fbc_top-place` | a level through placement |
 | `make fbc_tile-gds` | the tile to GDS |
 | `make fbc_tile-signoff` | the whole sign-off of the routed tile |
