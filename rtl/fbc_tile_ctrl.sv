@@ -189,8 +189,17 @@ module fbc_tile_ctrl
     if (push) begin
       skid_data <= emit_data;
       skid_addr <= emit_addr;
-      skid_strobe <= emit_strobe;
       skid_last <= emit_last;
+    end
+  end
+
+  // the strobe is reset, so that synthesis keeps word 0's bit, which every
+  // emitted beat sets, as a register rather than a constant from a free state
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      skid_strobe <= 8'd0;
+    end else if (push) begin
+      skid_strobe <= emit_strobe;
     end
   end
 
