@@ -45,7 +45,7 @@ repair_design
 hold_cases
 repair_timing -setup -setup_margin 10 -repair_tns 100
 free_cases
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 hold_cases
 
 # Legalize the repairs and route them incrementally
