@@ -324,8 +324,9 @@ slot rules until every slot is empty, no quad is valid, every credit is back,
 every body beat is sent and every header is in the cache, all in the same
 cycle and on every lane at once. ``quadL_ready`` then falls on every lane at
 once, at most three cycles later. A quad taken before every ``quadL_ready`` is
-low, or a quad valid in the first cycle in which all are low, cancels the drain,
-and ``quadL_ready`` then rises again on every lane after three cycles low. Once
+low cancels the drain, and ``quadL_ready`` then rises again on every lane after
+three cycles low. A quad first offered once every ``quadL_ready`` is low waits
+for the wake and is taken then. Once
 the drain holds, the sequencer clamps the tile outputs, stops the
 tile clocks, asserts the tile resets and raises ``pwr_off_req``. It raises
 ``pwr_sleep_ack`` once it has seen ``pwr_good`` low.
@@ -351,7 +352,9 @@ clamps, so ``pwr_good`` must fall at least eight core cycles (7.1 ns) before
 ``VDD_SW`` leaves its operating range. A tile output that becomes unknown
 sooner can reach the always-on flops. The sequencer
 then restarts the tiles as on a core reset. Work that was in the tiles is lost,
-and the bodies and headers of those tiles are incomplete.
+and the bodies and headers of those tiles are incomplete. A tile that goes on
+in the same slot after the restart sends a header in which every subblock it
+did not receive has size 0, with offsets counted from 0.
 
 ``test_mode`` holds ``pwr_off_req`` low.
 

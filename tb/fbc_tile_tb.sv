@@ -98,6 +98,7 @@ module fbc_tile_tb;
   int op_gap [MAX_OPS];
   int op_segment [MAX_OPS];
   bit op_hold [MAX_OPS];
+  bit op_resume [MAX_OPS];
   int op_count = 0;
   int segment_first [MAX_SEGMENTS];
   int segment_count = 0;
@@ -129,6 +130,7 @@ module fbc_tile_tb;
     op_gap[op_count] = gap;
     op_segment[op_count] = segment_count - 1;
     op_hold[op_count] = 1'b0;
+    op_resume[op_count] = 1'b0;
     op_count++;
   endtask
 
@@ -186,6 +188,9 @@ module fbc_tile_tb;
       endcase
     end
   endtask
+
+  // first subblock of each resumed tile, slot 1 on the odd rounds
+  localparam int RESUME_FIRST [8] = '{10, 12, 11, 15, 3, 14, 1, 13};
 
   // build the program of the run
   task automatic build_program();
@@ -312,6 +317,22 @@ module fbc_tile_tb;
           reset_op[segment_count - 1] = segment_first[segment_count - 1] + $urandom_range(0, 40);
           reset_delay[segment_count - 1] = $urandom_range(0, 12);
           reset_length[segment_count - 1] = $urandom_range(1, 6);
+        end
+
+        // After a rail fault the top resumes a slot where its replay stood.
+        // A reset cuts a tile after its subblock 12, and the same slot then
+        // goes on from a later subblock of that tile. The delay keeps the
+        // reset ahead of the segment's last three subblocks.
+        for (int round = 0; round < 8; round++) begin
+          new_segment();
+          make_tile(0, FAMILY_MIXED);
+          emit_tile(0, round % 2, 0, 0);
+          reset_op[segment_count - 1] = segment_first[segment_count - 1] + 12;
+          reset_delay[segment_count - 1] = $urandom_range(0, 6);
+          reset_length[segment_count - 1] = $urandom_range(1, 4);
+          new_segment();
+          for (int s = RESUME_FIRST[round]; s < 16; s++) append_op(0, round % 2, s, 0);
+          op_resume[segment_first[segment_count - 1]] = 1'b1;
         end
         new_segment();
         emit_random(4, 10, 8);
@@ -455,10 +476,13 @@ module fbc_tile_tb;
     int beats;
     slot = op_slot[op];
 
-    // open or continue the slot context
-    if (op_sub[op] == 0) begin
+    // Open or continue the slot context. A tile resumed after a reset counts
+    // its offsets from zero, and its header gives size 0 for the subblocks
+    // that it did not get, the values that the reset leaves. Nothing of the
+    // tile from before the reset may show.
+    if (op_sub[op] == 0 || op_resume[op]) begin
       context_tile[slot] = op_tile[op];
-      context_next[slot] = 0;
+      context_next[slot] = op_sub[op];
       context_offset[slot] = 0;
       context_sizes[slot] = '0;
     end

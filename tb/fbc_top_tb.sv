@@ -16,6 +16,7 @@ module fbc_top_tb;
   localparam int OPEN_SLACK = 32;
   localparam int PORT_DEPTH = 2;
   localparam int LOG = 512;
+  localparam int COPIES = 8;
   localparam logic [31:0] ID_VALUE = 32'h46424331;
 
   // register indices
@@ -161,9 +162,17 @@ module fbc_top_tb;
   int draw_blocker [DRAWS][2];
   int draw_count = 0;
 
+  // second copies of a draw's quads, sent as duplicates with other pixels
+  int draw_copy [DRAWS];
+  logic [63:0] draw_doubled [DRAWS];
+  logic [64*BEAT_W-1:0] copy_quads [COPIES];
+  int copy_count = 0;
+  int copy_beats = 0;
+
   // quad sources: draw and raster quad of each queued quad
   int queue_draw [LANES][QUEUE];
   int queue_quad [LANES][QUEUE];
+  bit queue_copy [LANES][QUEUE];
   int queue_head [LANES];
   int queue_tail [LANES];
   int valid_percent [LANES];
@@ -226,6 +235,13 @@ module fbc_top_tb;
   string quiet_last_note = "";
   logic core_off_req_last = 1'b0;
 
+  // drain reopen: a dip of every ready while a sleep is requested
+  bit dip_watch = 1'b0;
+  int dip_low = 0;
+  int dips = 0;
+  logic [2:0] taken_history = '0;
+  logic [3:0] dip_cause = '0;
+
   // register-domain state seen by the checks
   int reg_reset_edges = 0;
   int core_reset_reg_edges = 0;
@@ -233,6 +249,7 @@ module fbc_top_tb;
   bit power_checks = 1'b0;
   bit freeze_power = 1'b0;
   bit hold_sleep_ack = 1'b0;
+  bit cancel_watch = 1'b0;
   logic frozen_off_req = 1'b0;
   logic frozen_sleep_ack = 1'b0;
   logic last_ack = 1'b0;
@@ -286,6 +303,8 @@ module fbc_top_tb;
     draw_next_beat[draw] = 0;
     draw_offset[draw] = 0;
     draw_lost[draw] = 1'b0;
+    draw_copy[draw] = -1;
+    draw_doubled[draw] = '0;
     draw_waiting[draw] = 1'b0;
     draw_header[draw] = '0;
     return draw;
@@ -306,6 +325,20 @@ module fbc_top_tb;
     for (int k = first; k <= last; k++) begin
       queue_draw[lane][queue_head[lane] % QUEUE] = draw;
       queue_quad[lane][queue_head[lane] % QUEUE] = quads_in_order[k];
+      queue_copy[lane][queue_head[lane] % QUEUE] = 1'b0;
+      queue_head[lane]++;
+    end
+  endtask
+
+  // queue second copies of quads already queued, from position first to last of an order
+  task automatic push_copies(input int draw, input int quads_in_order [64], input int first, input int last);
+    int lane;
+    lane = draw_lane[draw];
+    if (draw_copy[draw] < 0) abort("bench: copies of a draw without second pixels");
+    for (int k = first; k <= last; k++) begin
+      queue_draw[lane][queue_head[lane] % QUEUE] = draw;
+      queue_quad[lane][queue_head[lane] % QUEUE] = quads_in_order[k];
+      queue_copy[lane][queue_head[lane] % QUEUE] = 1'b1;
       queue_head[lane]++;
     end
   endtask
@@ -359,14 +392,23 @@ module fbc_top_tb;
   task automatic accept_quad(input int lane);
     int draw;
     int quad;
+    bit copy;
     int sub;
     int size;
     logic [511:0] quads;
     logic [511:0] words;
     draw = queue_draw[lane][queue_tail[lane] % QUEUE];
     quad = queue_quad[lane][queue_tail[lane] % QUEUE];
+    copy = queue_copy[lane][queue_tail[lane] % QUEUE];
     queue_tail[lane]++;
     accepted[lane]++;
+
+    // a duplicate adds nothing to the count, and its subblock may be encoded from either copy
+    if (copy) begin
+      if (!draw_present[draw][quad]) abort("bench: a copy sent before its quad");
+      draw_doubled[draw][quad] = 1'b1;
+      return;
+    end
 
     // a draw starts with its first quad
     if (draw_received[draw] == 0) begin
@@ -427,6 +469,19 @@ module fbc_top_tb;
     return 1'b1;
   endfunction
 
+  // A raw beat carries one quad, so where that quad was sent twice the beat
+  // may hold the second copy instead, but never a mix of the two
+  function automatic bit copy_beat(input int draw, input logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] beat,
+                                   input logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] seen);
+    int sub;
+    int quad;
+    sub = draw_next_sub[draw];
+    if (draw_copy[draw] < 0 || sub >= 16 || draw_size[draw][sub] != 32) return 1'b0;
+    quad = raster_quad(sub, draw_next_beat[draw]);
+    if (!draw_doubled[draw][quad]) return 1'b0;
+    return seen == {beat[BEAT_W +: BODY_ADDR_W + WORDS_PER_BEAT + 1], copy_quads[draw_copy[draw]][BEAT_W * quad +: BEAT_W]};
+  endfunction
+
   // a body beat was taken on a lane
   task automatic take_body(input int lane);
     logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] seen;
@@ -443,6 +498,10 @@ module fbc_top_tb;
         if (expected_beat(draw, beat) && beat == seen) begin
           found = draw;
           index = a;
+        end else if (expected_beat(draw, beat) && copy_beat(draw, beat, seen)) begin
+          found = draw;
+          index = a;
+          copy_beats++;
         end
       end
     end
@@ -634,6 +693,9 @@ module fbc_top_tb;
     bit opened;
     bit quiet;
     bit all_fell;
+    bit all_low;
+    bit any_valid;
+    bit any_taken;
     string note;
     logic [BEAT_W + BODY_ADDR_W + WORDS_PER_BEAT:0] payload;
     core_cycle++;
@@ -693,7 +755,11 @@ module fbc_top_tb;
         if (queue_tail[lane] != queue_head[lane] && int'($urandom_range(0, 99)) < valid_percent[lane]) begin
           make_draw(queue_draw[lane][queue_tail[lane] % QUEUE]);
           quad_valid[lane] <= 1'b1;
-          quad_data[lane] <= draw_quads[queue_draw[lane][queue_tail[lane] % QUEUE]][BEAT_W * queue_quad[lane][queue_tail[lane] % QUEUE] +: BEAT_W];
+          if (queue_copy[lane][queue_tail[lane] % QUEUE]) begin
+            quad_data[lane] <= copy_quads[draw_copy[queue_draw[lane][queue_tail[lane] % QUEUE]]][BEAT_W * queue_quad[lane][queue_tail[lane] % QUEUE] +: BEAT_W];
+          end else begin
+            quad_data[lane] <= draw_quads[queue_draw[lane][queue_tail[lane] % QUEUE]][BEAT_W * queue_quad[lane][queue_tail[lane] % QUEUE] +: BEAT_W];
+          end
           quad_pos[lane] <= {draw_tile[queue_draw[lane][queue_tail[lane] % QUEUE]],
                              3'(queue_quad[lane][queue_tail[lane] % QUEUE] / 8),
                              3'(queue_quad[lane][queue_tail[lane] % QUEUE] % 8)};
@@ -761,6 +827,46 @@ module fbc_top_tb;
     quiet_last_note = note;
     if (power_checks && !in_reset && pwr_off_req && !core_off_req_last && pwr_sleep_req) check_drain();
     core_off_req_last = pwr_off_req;
+
+    // A quad taken around the close cancels the drain, and every ready comes
+    // back after exactly three cycles low. The cause is kept as the quads taken
+    // in the three cycles before the fall and a quad offered in the first
+    // cycle with every ready low.
+    if (dip_watch && !in_reset) begin
+      any_valid = 1'b0;
+      any_taken = 1'b0;
+      all_low = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        any_valid |= quad_valid[lane];
+        any_taken |= quad_valid[lane] && quad_ready[lane];
+        if (quad_ready[lane]) all_low = 1'b0;
+      end
+      if (all_low) begin
+        if (dip_low == 0) dip_cause = {taken_history, any_valid};
+        if (dip_low >= 0) dip_low++;
+        if (dip_low == 4 && dip_cause[3:1] != 3'b000) begin
+          fail($sformatf("quads taken just before every ready fell (%b), but the lanes stayed closed", dip_cause[3:1]));
+        end
+        if (pwr_off_req && dip_low > 0 && dip_cause != 4'b0000) begin
+          $display("core cycle %0d: lanes stayed closed, quads taken before the fall %b, offered in its first cycle %b",
+                   core_cycle, dip_cause[3:1], dip_cause[0]);
+        end
+        if (pwr_off_req) dip_low = -1;
+      end else begin
+        if (dip_low > 0) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!quad_ready[lane]) fail($sformatf("lane %0d stayed closed after the others reopened", lane));
+          end
+          if (dip_low != 3) fail($sformatf("every ready came back after %0d cycles low, not 3", dip_low));
+          if (dip_cause == 4'b0000) fail("the lanes reopened with no quad offered around the close");
+          $display("core cycle %0d: lanes reopened after %0d cycles low, quads taken before the fall %b, offered in its first cycle %b",
+                   core_cycle, dip_low, dip_cause[3:1], dip_cause[0]);
+          dips++;
+        end
+        dip_low = 0;
+      end
+      taken_history = {taken_history[1:0], any_taken};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -798,6 +904,7 @@ module fbc_top_tb;
       else if (!pwr_sleep_ack) fail("pwr_off_req fell while pwr_sleep_ack was low");
     end
     if (power_checks && hold_sleep_ack && !pwr_sleep_ack) fail("pwr_sleep_ack dropped before the lanes opened");
+    if (cancel_watch && pwr_off_req) fail("pwr_off_req rose after a sleep request that fell while a tile was open");
     if (freeze_power && (pwr_off_req != frozen_off_req || pwr_sleep_ack != frozen_sleep_ack)) begin
       fail($sformatf("power handshake moved under a register reset: off_req %0d ack %0d", pwr_off_req, pwr_sleep_ack));
     end
@@ -1437,8 +1544,49 @@ module fbc_top_tb;
       ready_percent[lane] = 100;
     end
     drain(4000, "third tile waiting for a slot");
+    case_duplicates();
     flush_and_check();
     for (int lane = 0; lane < LANES; lane++) expect_written(later[lane], "tile drawn again while another was open");
+  endtask
+
+  // Every quad of subblocks 0 to 14 is sent again with other pixels as soon as
+  // its subblock is complete, so that each copy meets the staging read of
+  // its own quad. The last subblock is sent once, because a quad after the
+  // 64th would open a new drawing.
+  task automatic case_duplicates();
+    int draws [LANES];
+    int order [64];
+    logic [511:0] quads;
+    int beats_before;
+    quad_order(ORDER_SUBBLOCK, order);
+    beats_before = copy_beats;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (copy_count >= COPIES) abort("bench copy table full");
+      draws[lane] = new_draw(lane, tile_at(lane, 30), FAMILY_NOISE);
+      make_draw(draws[lane]);
+      draw_copy[draws[lane]] = copy_count;
+      copy_quads[copy_count] = tile_quads(FAMILY_NOISE);
+      copy_count++;
+
+      // every mix of whole copies must code raw, so that the header does not depend on the copy
+      for (int sub = 0; sub < 16; sub++) begin
+        for (int mix = 0; mix < 16; mix++) begin
+          for (int q = 0; q < 4; q++) begin
+            quads[128 * q +: 128] = mix[q] ? copy_quads[draw_copy[draws[lane]]][BEAT_W * raster_quad(sub, q) +: BEAT_W]
+                                           : draw_quads[draws[lane]][BEAT_W * raster_quad(sub, q) +: BEAT_W];
+          end
+          if (subblock_size(quads) != 32) abort($sformatf("stimulus: subblock %0d of a noise tile codes to %0d words", sub, subblock_size(quads)));
+        end
+      end
+
+      for (int sub = 0; sub < 16; sub++) begin
+        push_quads(draws[lane], order, 4 * sub, 4 * sub + 3);
+        if (sub < 15) push_copies(draws[lane], order, 4 * sub, 4 * sub + 3);
+      end
+    end
+    drain(4000, "quads sent twice");
+    $display("core cycle %0d: quads sent twice, %0d of %0d raw beats of those tiles carried the second copy", core_cycle,
+             copy_beats - beats_before, LANES * 60);
   endtask
 
   // random traffic with random ready on every stream
@@ -1478,6 +1626,8 @@ module fbc_top_tb;
     logic [31:0] value;
     program_timing(100, 5, 9);
     reg_write(REG_WAKE_TIMEOUT, 16);
+    case_drain_reopen(10);
+    case_request_cancel();
 
     // sleep request with 40 quads of a tile in on lane 3, then a second tile opens and both finish
     first = new_draw(3, tile_at(3, 0), FAMILY_MIXED);
@@ -1556,6 +1706,91 @@ module fbc_top_tb;
     expect_open(release_cycle, "the core reset");
     drain(4000, "traffic after the core reset");
     flush_and_check();
+  endtask
+
+  // A quad offered at a sweep of delays after the sleep request, on lanes
+  // that are otherwise empty, lands before the close, inside it or after it
+  task automatic case_drain_reopen(input int steps);
+    int draw;
+    int lane;
+    int dips_before;
+    int reopened;
+    int waited;
+    int earlier;
+    string outcomes;
+    reopened = 0;
+    waited = 0;
+    earlier = 0;
+    outcomes = "";
+    dip_watch = 1'b1;
+    for (int step = 0; step < steps; step++) begin
+      lane = step % LANES;
+      draw = new_draw(lane, tile_at(lane + 24, 40 + step), FAMILY_MIXED);
+      dips_before = dips;
+      wait_headers();
+      set_sleep_req(1'b1);
+      good_low_seen = 1'b0;
+      core_cycles(step);
+      push_draw(draw, ORDER_RANDOM);
+      command(OP_WAIT_OFF_REQ, 1, 4000, "pwr_off_req never rose after a quad offered around the close");
+      lanes_closed = 1'b1;
+
+      // sort the outcome: reopened, drained after the tile, or the quad waits for the wake
+      if (dips != dips_before) begin
+        reopened++;
+        outcomes = {outcomes, "r"};
+        if (draw_received[draw] != 64) fail($sformatf("lanes reopened for tile %h, which then did not finish before the sleep", draw_tile[draw]));
+      end else if (draw_received[draw] == 64) begin
+        earlier++;
+        outcomes = {outcomes, "e"};
+      end else begin
+        waited++;
+        outcomes = {outcomes, "w"};
+        if (draw_received[draw] != 0) fail($sformatf("tile %h asleep with %0d quads taken", draw_tile[draw], draw_received[draw]));
+      end
+
+      // sleep, wake, and let a waiting tile through
+      reg_cycles(4);
+      set_good(1'b0);
+      command(OP_WAIT_SLEEP_ACK, 1, 200, "pwr_sleep_ack never rose after pwr_good fell");
+      wake_fully();
+      drain(3000, "the tile offered around the close");
+    end
+    dip_watch = 1'b0;
+    $display("core cycle %0d: quad around the close, %0d reopened, %0d taken earlier, %0d waited for the wake", core_cycle,
+             reopened, earlier, waited);
+    $display("  by delay (r reopened, e taken before the close, w waited): %s", outcomes);
+    if (reopened == 0) fail("no quad reached the close, so the drain never reopened the lanes");
+    flush_and_check();
+  endtask
+
+  // A sleep request that falls while a tile is still open cancels the drain,
+  // and the lanes never close
+  task automatic case_request_cancel();
+    int draw;
+    int dips_before;
+    int order [64];
+    logic [31:0] value;
+    draw = new_draw(6, tile_at(6, 60), FAMILY_MIXED);
+    quad_order(ORDER_RANDOM, order);
+    push_quads(draw, order, 0, 39);
+    command(OP_WAIT_RECEIVED, draw, 40, "");
+    dips_before = dips;
+    dip_watch = 1'b1;
+    cancel_watch = 1'b1;
+    set_sleep_req(1'b1);
+    reg_cycles(6);
+    set_sleep_req(1'b0);
+    reg_cycles(4);
+    push_quads(draw, order, 40, 63);
+    drain(3000, "a tile open while the sleep request came and went");
+    reg_cycles(10);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b01) fail($sformatf("STATUS reads %h after a cancelled sleep request", value));
+    if (dips != dips_before) fail("the lanes closed for a sleep request that fell while a tile was open");
+    cancel_watch = 1'b0;
+    dip_watch = 1'b0;
+    $display("core cycle %0d: sleep request cancelled with a tile open, lanes stayed open", core_cycle);
   endtask
 
   // each reset alone
