@@ -426,7 +426,11 @@ Illiterate People Groups", section II.G. Power returns first, a programmed
 settle time passes, and the units then restart one at a time so that their
 current steps do not coincide. It drives one clamp enable for each lane, the
 eight tile clock gates and the eight tile resets. Each tile reset is registered
-again in its lane's spine segment before it reaches the tile.
+again in its lane's spine segment before it reaches the tile. Each clock
+enable is registered again beside its tile's clock gate, because that gate
+is clocked a tile insertion delay ahead of the other flops. A tile's clock
+therefore starts and stops one cycle after the sequencer's state, as its
+reset does.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +527,10 @@ received or being inserted, the sequencer drops ready on every lane at once.
 The flags are a cycle old and ``quadL_ready`` comes from a flop, so a quad can
 still be taken in the two cycles before every ready is low. The sequencer
 therefore judges the flags again from the first cycle in which every ready is
-low. A quad taken in between, or a quad offered in that cycle, cancels the
-drain, and the lanes open again after a dip of three cycles in ``quadL_ready``.
+low. A quad taken in between cancels the drain, and the lanes open again
+after a dip of three cycles in ``quadL_ready``. A quad first offered in that
+cycle is not seen, because the empty flags use the registered quad valid, and
+it waits for the wake.
 Otherwise the clamps close, then the tile clocks stop, then the tile resets are
 asserted and ``pwr_off_req`` rises, one step a cycle.
 

@@ -469,6 +469,7 @@ module fbc_top
     logic [HDR_SERIAL_W-1:0]   held_hdr_data;
     logic                      held_idle;
     logic [TILE_CHAINS-1:0]    held_scan_out;
+    logic                      tile_clock_enable_local;
 
     // header path through the spine
     logic [STAGES:0]                   chain_request;
@@ -513,9 +514,20 @@ module fbc_top
       .empty            (lane_empty[lane])
     );
 
+    // Register the enable again beside the tile's clock gate. The gate is
+    // clocked a tile insertion delay ahead of the other flops, which leaves
+    // the enable no time to cross from the sequencer in the same cycle.
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        tile_clock_enable_local <= 1'b0;
+      end else begin
+        tile_clock_enable_local <= tile_clock_enable[lane];
+      end
+    end
+
     fbc_icg u_tile_icg (
       .clk         (clk_core),
-      .enable      (tile_clock_enable[lane]),
+      .enable      (tile_clock_enable_local),
       .test_enable (clock_test_enable),
       .gated_clk   (tile_clk)
     );
