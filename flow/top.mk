@@ -4,7 +4,9 @@ top_settings := flow/top/settings.tcl
 top_env := SETTINGS=$(top_settings) OUT_DIR=build/fbc_top
 top_logs := build/fbc_top/logs
 top_rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fbc_top.json)
-top_own := $(filter-out %.txt %.csv %.toml,$(wildcard flow/top/*)) $(wildcard flow/constraints/fbc_top_*.sdc)
+top_common := $(top_settings) $(wildcard flow/constraints/fbc_top_*.sdc)
+top_own := $(top_common) $(foreach file,floorplan.tcl pdn.tcl pins.py bumps.py global_place.tcl scan_stitch.py \
+  detail_place.tcl,flow/top/$(file))
 tile_views := build/fbc_tile/views
 FBC_TOP_EARLY ?= build/fbc_top/1_synth.v
 
@@ -58,3 +60,52 @@ fbc_top-function:
 
 fbc_top-early: $(FBC_TOP_EARLY)
 	$(SIGNOFF) run signoff/fbc_top.toml -j 4 --early $< --out build/ci/fbc_top_early
+
+# Clock tree, routing, fill and the final views
+.PHONY: fbc_top-cts fbc_top-route fbc_top-eco fbc_top-final fbc_top-gds fbc_top-signoff
+fbc_top-cts: build/fbc_top/4_cts.odb
+fbc_top-route: build/fbc_top/5_route.odb
+fbc_top-eco: build/fbc_top/5_eco.odb
+fbc_top-final: build/fbc_top/6_final.odb
+fbc_top-gds: build/fbc_top/6_final.gds
+
+build/fbc_top/cts.stamp: build/fbc_top/3_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/cts.tcl $(top_common)
+
+build/fbc_top/4_cts.odb: build/fbc_top/cts.stamp
+	$(top_env) $(OPENROAD_BACKEND) flow/top/cts.tcl 2>&1 | tee $(top_logs)/4_cts.log
+
+build/fbc_top/route.stamp: build/fbc_top/4_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/route.tcl $(top_common)
+
+build/fbc_top/5_route.odb: build/fbc_top/route.stamp
+	$(top_env) $(OPENROAD_BACKEND) flow/top/route.tcl 2>&1 | tee $(top_logs)/5_route.log
+
+build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/eco.tcl flow/kit.tcl flow/load.tcl $(top_common)
+
+build/fbc_top/5_eco.odb: build/fbc_top/eco.stamp
+	$(top_env) $(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
+
+build/fbc_top/final.stamp: build/fbc_top/5_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/final.tcl $(top_common)
+
+build/fbc_top/6_final.odb: build/fbc_top/final.stamp
+	$(top_env) $(OPENROAD_BACKEND) flow/top/final.tcl 2>&1 | tee $(top_logs)/6_final.log
+
+# Stream the top with the tile's own GDS and the SRAMs as black boxes
+top_sram_lefs := $(foreach master,fakeregfile_128x64 fakeram_256x128 fakeram7_64x21,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+build/fbc_top/gds.stamp: build/fbc_top/6_final.odb build/fbc_tile/6_final.gds FORCE
+	@$(PYTHON) flow/stamp.py $@ $< build/fbc_top/6_final.def build/fbc_tile/6_final.gds $(tile_views)/fbc_tile.lef \
+	  flow/gds.py flow/layout_image.py
+
+build/fbc_top/6_final.gds: build/fbc_top/gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py build/fbc_top/6_final.def $@ R L SL \
+	  --macro $(tile_views)/fbc_tile.lef build/fbc_tile/6_final.gds \
+	  $(foreach lef,$(top_sram_lefs),--black-box $(lef)) 2>&1 | tee $(top_logs)/6_gds.log
+	$(KLAYOUT_PYTHON) flow/layout_image.py $@ build/fbc_top/6_final.png 1400
+
+# Whole sign-off of the routed top, after the tile's own
+fbc_top-signoff: build/fbc_top/6_final.gds
+	$(SIGNOFF) run signoff/fbc_top.toml -j $(BACKEND_THREADS)

@@ -21,10 +21,11 @@ sdc = ["flow/constraints/fbc_top_func.sdc", "flow/constraints/fbc_top_sleep.sdc"
 name = "shift"
 sdc = ["flow/constraints/fbc_top_shift.sdc"]
 
-# Hardened tile, timed by its views from the placed tile
+# Hardened tile, timed by its views from the routed tile
 [[macro]]
 name = "fbc_tile"
 lef = "build/fbc_tile/views/fbc_tile.lef"
+gds = "build/fbc_tile/6_final.gds"
 lib = { slow = "build/fbc_tile/views/fbc_tile_SS.lib", typical = "build/fbc_tile/views/fbc_tile_TT.lib", fast = "build/fbc_tile/views/fbc_tile_FF.lib" }
 
 # SRAMs: run-time Liberty copies without internal power, and the project's own models

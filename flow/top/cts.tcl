@@ -1,0 +1,211 @@
+# Top clock tree and timing repair
+
+source $::env(SETTINGS)
+source flow/kit.tcl
+source flow/load.tcl
+set out $::env(OUT_DIR)
+
+# Read the placed top with the slow and the fast corner. The tile has a view
+# for each corner, the SRAMs a typical view alone.
+read_db $out/3_place.odb
+define_corners SS FF
+suppress_message STA 1111
+suppress_message STA 1212
+foreach lib $kit_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS_ _FF_} $lib]
+}
+foreach lib $macro_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS.lib _FF.lib} $lib]
+}
+read_constraints $sdc
+source $kit_rc
+set_dont_use $synth_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Take the SRAMs' clock pins off the core clock, so that the tree builder
+# does not put them on a macro tree clocked ahead of the flops
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend sram_clock_pins $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins held apart"
+
+# Estimate clock wires on M5, as in the tile
+set_wire_rc -clock -layer M5
+set_routing_layers -clock M4-$max_routing_layer
+
+# Build the trees. The tile pins carry their own insertion delay in the
+# view, and the builder counts it when it balances them against the flops.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+puts "cts: tree built"
+
+# Give each SRAM a clock buffer of its own beside its clock pins, fed from the
+# net above the nearest leaf of the ungated core tree, so that the SRAM is
+# clocked at the same depth as the flops on that leaf
+proc ungated {net root} {
+  while {[$net getName] ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[ungated $parent clk_core]} {
+    lappend leaves [$driver getInst] $parent
+  }
+}
+puts "cts: [expr {[llength $leaves] / 2}] ungated leaf buffers of the core clock"
+if {![llength $leaves]} {
+  error "cts: no ungated leaf buffers of the core clock"
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sram_index 0
+set pins_by_sram [dict create]
+foreach {iterm name} $sram_clock_pins {
+  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm
+}
+dict for {sram iterms} $pins_by_sram {
+  set pin [[lindex $iterms 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  foreach {leaf parent} $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_parent $parent
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best_parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x - [$sram_buffer getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by clkbuf_sram_%d from %s, whose leaf is %.1f um away" $sram $sram_index \
+    [$best_parent getName] [ord::dbu_to_microns $best_distance]]
+  incr sram_index
+}
+
+# Place the tree's buffers before timing them
+estimate_parasitics -placement
+detailed_placement
+
+# Read the constraints again, so that the port budgets count from the
+# mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $sdc
+free_cases
+check_timing_setup
+
+# The test controls switch only between modes, so their paths are not
+# repaired for speed
+set_false_path -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# Show the clock at the tile pins against the mean at the flops of the top
+proc report_tile_clocks {} {
+  foreach corner {SS FF} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && [string is double $arrival]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    set mean [expr {$count ? $sum / $count : 0}]
+    puts [format "clocks: %s mean arrival %.1f ps at %d flops of the core clock" $corner $mean $count]
+    foreach tile [get_cells -filter "ref_name == fbc_tile" *] {
+      set pin [get_pins [get_full_name $tile]/clk]
+      puts [format "clocks: %s %s/clk at %.1f ps" $corner [get_full_name $tile] [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+report_tile_clocks
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $out/4_1_tree.odb
+
+# Repair setup with the test controls held, then hold with them free
+hold_cases
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+free_cases
+repair_timing -hold -hold_margin 10
+hold_cases
+
+# Legalize and connect the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_power_grid -net VDD_SW
+
+# Report timing at both corners
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_setup.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_hold.txt
+report_clock_skew -setup -digits 1 > $reports/4_cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
+report_design_area
+report_clock_skew -setup -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_checks -path_delay min -corner SS -format end -group_path_count 1 -digits 1
+report_checks -path_delay min -corner FF -format end -group_path_count 1 -digits 1
+
+write_db $out/4_cts.odb

@@ -1,0 +1,98 @@
+# Top global and detailed routing
+
+source $::env(SETTINGS)
+source flow/kit.tcl
+source flow/load.tcl
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+
+# Read the tree with both corners and the port budgets that follow it
+read_db $out/4_cts.odb
+define_corners SS FF
+suppress_message STA 1111
+suppress_message STA 1212
+foreach lib $kit_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS_ _FF_} $lib]
+}
+foreach lib $macro_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS.lib _FF.lib} $lib]
+}
+set ::clock_tree_built 1
+read_constraints $sdc
+check_timing_setup
+
+# The test controls switch only between modes, so their paths are not
+# repaired for speed
+set_false_path -from [get_ports {scan_en test_mode}]
+source $kit_rc
+set_wire_rc -clock -layer M5
+set_dont_use $synth_dont_use
+
+# Route signals and the tree up to M7, under the power-only M8 and M9
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route globally and stop with the congestion map on any overflow
+pin_access
+set congestion $reports/5_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  write_db $out/5_1_global_failed.odb
+  puts "route: global route overflows, see $congestion"
+  error $message
+}
+puts "route: global route has no overflow"
+
+# Repair slew, setup and hold on global-route parasitics
+estimate_parasitics -global_routing
+free_cases
+repair_design
+hold_cases
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+free_cases
+repair_timing -hold -hold_margin 12
+hold_cases
+
+# Legalize the repairs and route them incrementally
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_connect
+check_placement -verbose
+check_supplies
+check_power_grid -net VDD_SW
+
+# Report timing at global route
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_global_setup.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_1_global_hold.txt
+puts "route: timing at global route"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_checks -path_delay min -corner SS -format end -group_path_count 1 -digits 1
+report_checks -path_delay min -corner FF -format end -group_path_count 1 -digits 1
+write_db $out/5_1_global.odb
+
+# Route in detail on the layers set above
+set drc_report $reports/5_2_route_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Count the router's remaining violations
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route: $markers DRC violations left by the router"
+check_antennas -report_file $reports/5_2_antennas.txt
+
+write_db $out/5_route.odb
