@@ -87,15 +87,8 @@ build/$(1)/route.stamp: build/$(1)/4_cts.odb FORCE
 build/$(1)/5_route.odb: build/$(1)/route.stamp
 	$$($(1)_env) $(OPENROAD_BACKEND) flow/route.tcl 2>&1 | tee $$($(1)_logs)/5_route.log
 
-# Repair slew and timing on the extracted wires, and route the changes
-build/$(1)/eco.stamp: build/$(1)/5_route.odb FORCE
-	@$$(PYTHON) flow/stamp.py $$@ $$< flow/eco.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
-
-build/$(1)/5_eco.odb: build/$(1)/eco.stamp
-	$$($(1)_env) $(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $$($(1)_logs)/5_3_eco.log
-
 # Fill, then the database, DEF, netlist and SPEF together
-build/$(1)/final.stamp: build/$(1)/5_eco.odb FORCE
+build/$(1)/final.stamp: build/$(1)/5_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $$@ $$< flow/final.tcl flow/load.tcl flow/kit.tcl $$($(1)_own)
 
 build/$(1)/6_final.odb: build/$(1)/final.stamp
@@ -110,14 +103,13 @@ build/$(1)/6_final.gds: build/$(1)/gds.stamp
 	$(KLAYOUT_PYTHON) flow/layout_image.py $$@ build/$(1)/6_final.png 900
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-slvt $(1)-early $(1)-function
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-signoff
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-signoff
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_3_pins.odb
 $(1)-pdn: build/$(1)/2_4_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_route.odb
-$(1)-eco: build/$(1)/5_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 

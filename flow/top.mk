@@ -19,10 +19,13 @@ fbc_top-pdn: build/fbc_top/2_3_pdn.odb
 fbc_top-pins: build/fbc_top/2_4_pins.odb
 fbc_top-place: build/fbc_top/3_place.odb build/fbc_top/3_place.png
 
-# Synthesis with the tile and the SRAMs as black boxes from their Liberty
+# Synthesis with the tile and the SRAMs as black boxes from their Liberty. Only the
+# tile's pins enter synthesis and the floorplan, so those stages follow its abstract,
+# and its timing views enter at the clock tree.
+tile_timing := $(tile_views)/fbc_tile_SS.lib $(tile_views)/fbc_tile_FF.lib
 build/fbc_top/synth.stamp: $(tile_views)/fbc_tile.lef build/kit/fakeregfile_128x64.lib FORCE
 	@$(PYTHON) flow/stamp.py $@ flow/synth.tcl flow/top/synth.tcl flow/kit.tcl flow/unit_cells.py $(top_settings) \
-	  designs/fbc_top.json $(top_rtl) $(tile_views)/fbc_tile_SS.lib
+	  designs/fbc_top.json $(top_rtl) $(tile_views)/fbc_tile.lef
 
 build/fbc_top/1_synth.v: build/fbc_top/synth.stamp
 	@mkdir -p $(top_logs)
@@ -31,7 +34,7 @@ build/fbc_top/1_synth.v: build/fbc_top/synth.stamp
 
 # Floorplan and scan flops, power grid, then pins between the straps
 build/fbc_top/floorplan.stamp: build/fbc_top/1_synth.v FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/scan_swap.py flow/kit.tcl flow/load.tcl $(top_own)
+	@$(PYTHON) flow/stamp.py $@ $< flow/scan_swap.py flow/kit.tcl flow/load.tcl $(top_own) $(tile_views)/fbc_tile.lef
 
 build/fbc_top/2_2_scan.odb: build/fbc_top/floorplan.stamp
 	$(top_env) $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(top_logs)/2_1_floorplan.log
@@ -62,33 +65,26 @@ fbc_top-early: $(FBC_TOP_EARLY)
 	$(SIGNOFF) run signoff/fbc_top.toml -j 4 --early $< --out build/ci/fbc_top_early
 
 # Clock tree, routing, fill and the final views
-.PHONY: fbc_top-cts fbc_top-route fbc_top-eco fbc_top-final fbc_top-gds fbc_top-signoff
+.PHONY: fbc_top-cts fbc_top-route fbc_top-final fbc_top-gds fbc_top-signoff
 fbc_top-cts: build/fbc_top/4_cts.odb
 fbc_top-route: build/fbc_top/5_route.odb
-fbc_top-eco: build/fbc_top/5_eco.odb
 fbc_top-final: build/fbc_top/6_final.odb
 fbc_top-gds: build/fbc_top/6_final.gds
 
 build/fbc_top/cts.stamp: build/fbc_top/3_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/cts.tcl $(top_common)
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/cts.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/4_cts.odb: build/fbc_top/cts.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/cts.tcl 2>&1 | tee $(top_logs)/4_cts.log
 
 build/fbc_top/route.stamp: build/fbc_top/4_cts.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/route.tcl $(top_common)
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/route.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/5_route.odb: build/fbc_top/route.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/route.tcl 2>&1 | tee $(top_logs)/5_route.log
 
-build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/eco.tcl flow/kit.tcl flow/load.tcl $(top_common)
-
-build/fbc_top/5_eco.odb: build/fbc_top/eco.stamp
-	$(top_env) $(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
-
-build/fbc_top/final.stamp: build/fbc_top/5_eco.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/final.tcl $(top_common)
+build/fbc_top/final.stamp: build/fbc_top/5_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/final.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/6_final.odb: build/fbc_top/final.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/final.tcl 2>&1 | tee $(top_logs)/6_final.log

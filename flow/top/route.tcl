@@ -49,7 +49,7 @@ puts "route: global route has no overflow"
 # Repair slew, setup and hold on global-route parasitics
 estimate_parasitics -global_routing
 free_cases
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 hold_cases
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 free_cases
