@@ -187,3 +187,36 @@ model:
 # Four-state power simulation of the top in Icarus
 power-sim:
 	bash scripts/power_sim.sh
+
+# Hand-off views of both levels: GDS, abstract, timing views, netlists, parasitics,
+# constraints, power intent, bump map and pin orders
+handoff := build/handoff
+.PHONY: handoff fbc_top-channels
+handoff: $(handoff)/fbc_tile/fbc_tile_pin_order.txt $(handoff)/fbc_top/fbc_top_pin_order.txt
+
+$(handoff)/fbc_tile/fbc_tile_pin_order.txt: build/fbc_tile/6_final.gds build/fbc_tile/views/fbc_tile.lef
+	@mkdir -p $(@D)
+	cp build/fbc_tile/6_final.gds $(@D)/fbc_tile.gds
+	cp build/fbc_tile/6_final.v $(@D)/fbc_tile.v
+	cp build/fbc_tile/6_final.spef $(@D)/fbc_tile.spef
+	cp build/fbc_tile/views/fbc_tile.lef build/fbc_tile/views/fbc_tile_*.lib $(@D)/
+	cp flow/constraints/fbc_tile_*.sdc upf/fbc_tile.upf $(@D)/
+	$(OPENROAD_PYTHON) scripts/pin_orders.py build/fbc_tile/6_final.odb tile $@
+
+$(handoff)/fbc_top/fbc_top_pin_order.txt: build/fbc_top/6_final.gds
+	@mkdir -p $(@D)
+	cp build/fbc_top/6_final.gds $(@D)/fbc_top.gds
+	cp build/fbc_top/6_final.v $(@D)/fbc_top.v
+	cp build/fbc_top/6_final.spef $(@D)/fbc_top.spef
+	cp flow/constraints/fbc_top_*.sdc upf/fbc_top.upf flow/top/bumps.csv $(@D)/
+	$(OPENROAD_PYTHON) scripts/pin_orders.py build/fbc_top/6_final.odb top $@
+
+# Channel width and emptiness between the tiles
+fbc_top-channels: build/fbc_top/6_final.odb
+	$(OPENROAD_PYTHON) scripts/check_channels.py $<
+
+# Scan shift through every chain of the final netlists, in Verilator and in
+# four-state Icarus (about 25 minutes, most of it the top in Icarus)
+.PHONY: scan-shift
+scan-shift: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb
+	bash scripts/scan_shift.sh all

@@ -78,6 +78,24 @@ def port(name):
 
 
 # Sort every scan flop into its clock domain
+# Remove the buffers and tie cell that held a scan output low, back from the
+# net that the port has left, so that no second driver keeps the port's name
+def prune(net):
+    while net is not None and net.getBTermCount() == 0:
+        if any(iterm.isInputSignal() for iterm in net.getITerms()):
+            return
+        upstream = None
+        for driver in [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]:
+            inst = driver.getInst()
+            if not inst.getMaster().getName().startswith(("TIE", "BUF")):
+                return
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            upstream = inputs[0].getNet() if inputs else None
+            odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        net = upstream
+
+
 flops = {clock: [] for clock in domains}
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("SDFH"):
@@ -117,13 +135,7 @@ for clock, chains in domains.items():
         old = scan_out.getNet()
         last = net_of(ordered[-1].findITerm("QN"), f"scan_{chain}_{ordered[-1].getName()}")
         scan_out.connect(last)
-        if old is not None and old.getBTermCount() == 0:
-            drivers = [term.getInst() for term in old.getITerms()]
-            if len(drivers) == 1 and drivers[0].getMaster().getName().startswith("TIE"):
-                odb.dbInst_destroy(drivers[0])
-                odb.dbNet_destroy(old)
-            elif not drivers:
-                odb.dbNet_destroy(old)
+        prune(old)
         lengths.append(f"{chain}:{len(ordered)}")
         print(f"scan_stitch: chain {chain} on {clock}, {len(ordered)} flops, ends at {ordered[-1].getName()}")
 
