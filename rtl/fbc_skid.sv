@@ -22,6 +22,8 @@ module fbc_skid #(
   logic             in_taken;
   logic             skid_valid_next;
   logic             out_load;
+  logic             out_clock_enable;
+  logic             skid_clock_enable;
   logic             skid_load;
   logic             out_clk;
   logic             skid_clk;
@@ -46,33 +48,42 @@ module fbc_skid #(
     end
   end
 
-  // Gate the clock of each data register, which replaces a hold mux on
-  // every bit and keeps the ready input off the data bits
+  // Gate the data registers' clocks from registered state alone. A port's
+  // valid or ready reaches a clock gate too late, because the gate is
+  // clocked ahead of its flops by its own subtree, so the exact load
+  // conditions, which hold port terms, select hold muxes instead. Only valid
+  // data is loaded, so no flop takes an unknown value from an idle input.
   assign out_load = load_out && (skid_valid || in_valid);
+  assign out_clock_enable = in_ready || skid_valid;
   assign skid_load = !skid_valid && in_valid;
+  assign skid_clock_enable = !skid_valid;
 
   fbc_icg u_out_icg (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
 
   fbc_icg u_skid_icg (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (skid_clk)
   );
 
   // output register
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   // skid entry
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule
