@@ -63,9 +63,10 @@ clock_tree_synthesis \
   -repair_clock_nets
 puts "cts: tree built"
 
-# Give each SRAM a clock buffer of its own beside its clock pins, fed from the
-# net above the nearest leaf of the ungated core tree, so that the SRAM is
-# clocked at the same depth as the flops on that leaf
+# Give each SRAM a clock buffer of its own beside its clock pins, fed from two
+# nets above the nearest leaf of the ungated core tree. The SRAM is then
+# clocked ahead of the flops on that leaf, and the balancing below delays it
+# to the lead that its write inputs' hold time needs.
 proc ungated {net root} {
   while {[$net getName] ne $root} {
     set driver [$net getFirstOutput]
@@ -87,9 +88,14 @@ foreach net [$block getNets] {
     continue
   }
   set parent [[[$driver getInst] findITerm A] getNet]
-  if {[ungated $parent clk_core]} {
-    lappend leaves [$driver getInst] $parent
+  if {![ungated $parent clk_core]} {
+    continue
   }
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    set parent [[[$above getInst] findITerm A] getNet]
+  }
+  lappend leaves [$driver getInst] $parent
 }
 puts "cts: [expr {[llength $leaves] / 2}] ungated leaf buffers of the core clock"
 if {![llength $leaves]} {
@@ -170,6 +176,13 @@ proc report_tile_clocks {} {
   }
 }
 report_tile_clocks
+
+# Delay the early leaf groups, legalize the new buffers and time again
+source flow/top/balance.tcl
+detailed_placement
+estimate_parasitics -placement
+report_tile_clocks
+report_clock_skew -setup -digits 1
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,0 +1,285 @@
+# Clock arrival balancing after the tree
+
+# The tree builder balances the gated subtrees and the tile pins only
+# coarsely. After it, the flops of the core clock spread over 140 ps between
+# the 5th and 95th percentile at SS, some subtrees arrive 400 ps early, and
+# its delay buffers below a clock gate leave the gate 300 ps ahead of its
+# flops, which no enable from a port can meet. The delay buffers are taken
+# out here, and delay is put back as high in the tree as every sink below
+# allows. A sink group is the set of sinks of one clock buffer, clock gate or
+# SRAM buffer. A tile counts at its pin's arrival plus its own insertion
+# delay, and an SRAM 60 ps ahead of the flops, since its write inputs need
+# 50 ps of hold.
+
+set balance_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set balance_stage_ps 22.0
+set sram_lead_ps 60.0
+
+# Read a tile view's insertion delay at SS
+proc tile_insertion {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "balance: no max_clock_tree_path in $lib"
+  }
+  return $value
+}
+set tile_insertion_ps [tile_insertion [lindex $macro_libs 0]]
+
+proc is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+# Bypass the tree builder's delay buffers
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+  incr removed
+}
+puts "balance: $removed delay buffers of the tree builder taken out"
+
+# Walk the tree from the clock port. Each clock cell is a node; its sinks
+# form its group, with the arrival that counts for each.
+proc walk {net parent} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[is_clock_cell $inst] && $iterm eq [clock_input $inst]} {
+      dict set ::tree_parent $name $parent
+      dict lappend ::tree_children $parent $name
+      walk [[clock_output $inst] getNet] $name
+      continue
+    }
+    set pin [get_pins [string map {\\ {}} $name]/[[$iterm getMTerm] getName]]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fbc_tile"} {
+      set arrival [expr {[get_property $pin arrival_max_rise] + $::tile_insertion_ps}]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set arrival [expr {[get_property $pin arrival_max_rise] + $::sram_lead_ps}]
+    } elseif {[[$inst getMaster] isSequential]} {
+      set arrival [get_property $pin arrival_max_rise]
+    } else {
+      continue
+    }
+    dict lappend ::tree_sinks $parent $arrival
+  }
+}
+
+proc measure {} {
+  set ::tree_parent [dict create]
+  set ::tree_children [dict create]
+  set ::tree_sinks [dict create]
+  estimate_parasitics -placement
+  walk [[[ord::get_db_block] findBTerm clk_core] getNet] ""
+  set means [dict create]
+  dict for {driver arrivals} $::tree_sinks {
+    set sum 0.0
+    foreach value $arrivals {
+      set sum [expr {$sum + $value}]
+    }
+    dict set means $driver [expr {$sum / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# Arrival at the output of a net's driver
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set inst [$driver getInst]
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Feed each late group from earlier in the tree. The top node of its branch
+# below the ungated tree (a clock gate or a leaf buffer) takes its clock from
+# the nearest ungated buffer whose output is early enough. This also gives
+# each tile's gate the lead of the tile's own insertion delay.
+proc advance_late_groups {} {
+  set block [ord::get_db_block]
+  set means [measure]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+
+  # ungated buffers, with their output arrival and place
+  set sources {}
+  foreach node [dict keys $::tree_parent] {
+    set inst [$block findInst $node]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set ungated 1
+    for {set up [dict get $::tree_parent $node]} {$up ne ""} {set up [dict get $::tree_parent $up]} {
+      if {[string match ICG* [[[$block findInst $up] getMaster] getName]]} {
+        set ungated 0
+        break
+      }
+    }
+    if {$ungated} {
+      lassign [$inst getLocation] x y
+      lappend sources [list [[clock_output $inst] getNet] [driver_arrival [[clock_output $inst] getNet]] $x $y]
+    }
+  }
+
+  set moved 0
+  dict for {driver mean} $means {
+    set excess [expr {$mean - $target}]
+    if {$excess < 2 * $::balance_stage_ps} {
+      continue
+    }
+
+    # climb to the branch's top node below the ungated tree
+    set node $driver
+    while {[dict get $::tree_parent $node] ne ""} {
+      set up [dict get $::tree_parent $node]
+      if {[string match ICG* [[[$block findInst $node] getMaster] getName]]} {
+        break
+      }
+      if {[string match ICG* [[[$block findInst $up] getMaster] getName]]} {
+        set node $up
+        continue
+      }
+      break
+    }
+    set inst [$block findInst $node]
+    set input [clock_input $inst]
+    set wanted [expr {[driver_arrival [$input getNet]] - $excess}]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach source $sources {
+      lassign $source net arrival source_x source_y
+      if {$arrival > $wanted || $net eq [$input getNet]} {
+        continue
+      }
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $input connect $best
+      incr moved
+      puts [format "balance: %s %.1f ps late, fed from %s, %.1f um away" $node $excess [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  puts "balance: $moved late branches fed from earlier nets"
+}
+advance_late_groups
+
+# Put a chain of buffers ahead of a clock cell's input
+proc delay_cell {name count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [clock_input $inst]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr ::balance_count]
+    set buffer [odb::dbInst_create $block $::balance_buffer clkbuf_balance_$number]
+    set net [odb::dbNet_create $block clknet_balance_$number]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+  }
+}
+
+# The room of a node is the least room of any group below it
+proc room_below {node} {
+  set room ""
+  if {[dict exists $::group_room $node]} {
+    set room [dict get $::group_room $node]
+  }
+  if {[dict exists $::tree_children $node]} {
+    foreach child [dict get $::tree_children $node] {
+      set below [room_below $child]
+      if {$below ne "" && ($room eq "" || $below < $room)} {
+        set room $below
+      }
+    }
+  }
+  dict set ::node_room $node $room
+  return $room
+}
+
+# Delay each node by the room that its parent did not already take
+proc place_delay {node taken} {
+  set room [dict get $::node_room $node]
+  if {$room eq ""} {
+    return
+  }
+  set count [expr {int(($room - $taken) / $::balance_stage_ps)}]
+  if {$count > 0 && $node ne ""} {
+    delay_cell $node $count
+    set taken [expr {$taken + $count * $::balance_stage_ps}]
+    incr ::balance_added $count
+  }
+  if {[dict exists $::tree_children $node]} {
+    foreach child [dict get $::tree_children $node] {
+      place_delay $child $taken
+    }
+  }
+}
+
+# Delay towards the 90th percentile of the groups, measuring again after
+# each pass
+set balance_count 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set means [measure]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+  set group_room [dict create]
+  dict for {driver mean} $means {
+    dict set group_room $driver [expr {$target - $mean}]
+  }
+  set node_room [dict create]
+  room_below ""
+  set balance_added 0
+  place_delay "" 0.0
+  puts [format "balance: pass %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d buffers added" \
+    $pass [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target $balance_added]
+  if {$balance_added == 0} {
+    break
+  }
+  detailed_placement
+}
+set means [measure]
+set sorted [lsort -real [dict values $means]]
+puts [format "balance: after, %d groups from %.1f to %.1f ps, %d buffers in all" \
+  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $balance_count]
