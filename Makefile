@@ -220,3 +220,14 @@ fbc_top-channels: build/fbc_top/6_final.odb
 .PHONY: scan-shift
 scan-shift: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb
 	bash scripts/scan_shift.sh all
+
+# Flat timing of the top with every tile in place, in each mode at SS and FF,
+# and clock arrival at the port registers of both levels together
+.PHONY: flat-timing clock-skew
+flat-timing: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb build/kit/fakeregfile_128x64.lib
+	@mkdir -p build/flat_timing
+	bash scripts/flat_timing.sh 2>&1 | tee build/flat_timing/flat_timing.log
+
+clock-skew: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb build/kit/fakeregfile_128x64.lib
+	@mkdir -p build/flat_timing
+	bash scripts/clock_skew.sh 2>&1 | tee build/flat_timing/clock_skew.log
