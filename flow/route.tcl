@@ -39,10 +39,13 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 puts "route: global route has no overflow"
 
 # Repair slew, setup and hold on global-route parasitics. The margins cover
-# what extraction adds to these estimates: 22 ps of setup on the compactor's
-# fill path and 8% of slew on nets of 24 loads.
+# what sign-off's extraction adds to these estimates: 22 ps of setup on the
+# compactor's fill path, and a slew 5% over the limit on a net of 103 loads,
+# which these estimates put under it even with a 20% margin. Nets are split
+# above 40 loads for that reason.
 estimate_parasitics -global_routing
 free_cases
+set_max_fanout 40 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 hold_cases
 repair_timing -setup -setup_margin 25 -repair_tns 100
