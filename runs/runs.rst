@@ -149,3 +149,83 @@ ideal clocks.
      - 0
      - 5,478
      - fbc_tile-route
+   * - tile-route-4
+     - fbc_tile
+     - sign-off
+     - -2.6
+     - -2.6
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 5,570
+     - tile-route-4
+   * - tile-eco-1
+     - fbc_tile
+     - ECO, stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,264,549
+     - n/a
+     - tile-route-4
+   * - tile-route-5
+     - fbc_tile
+     - sign-off
+     - +11.2
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 5,570
+     - tile-route-4
+   * - tile-route-6
+     - fbc_tile
+     - final, same as tile-route-5
+     - +11.2
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 5,570
+     - tile-route-4
+   * - top-cts-1 to top-cts-5
+     - fbc_top
+     - clock tree, before repair
+     - -363.5 to -183.9
+     - n/a
+     - -261.0 to -52.9 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - top-cts-1
+   * - top-place-5
+     - fbc_top
+     - placement
+     - -35.3
+     - -4,275.7
+     - +45.4 (SS)
+     - n/a
+     - n/a
+     - 89,460
+     - top-route-1
+   * - top-cts-6
+     - fbc_top
+     - clock tree
+     - -110.1
+     - -75,599.3
+     - +6.9 (FF)
+     - n/a
+     - n/a
+     - 90,154
+     - top-cts-1
+   * - top-route-1
+     - fbc_top
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 179,539
+     - n/a
+     - 90,154
+     - top-route-1
