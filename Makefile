@@ -231,3 +231,23 @@ flat-timing: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb build/kit/fake
 clock-skew: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb build/kit/fakeregfile_128x64.lib
 	@mkdir -p build/flat_timing
 	bash scripts/clock_skew.sh 2>&1 | tee build/flat_timing/clock_skew.log
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks. It takes hours, runs outside CI, and goes on past
+# a failed step so that every failure is seen.
+SIGNOFF_STEPS ?= fbc_tile-signoff fbc_top-signoff scan-shift flat-timing clock-skew fbc_top-channels \
+  handoff power-sim
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

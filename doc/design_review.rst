@@ -79,8 +79,10 @@ second review of the plan. Every fix below is part of the specification.
      - ``pwr_*`` outputs follow the sequencer through synchronizers that
        ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
        low. The specification states what each reset alone does.
-     - ``fbc_top_tb +test=resets``. The scan shift simulation is not written
-       yet.
+     - ``fbc_top_tb +test=resets``, and ``scripts/scan_shift.sh``, which
+       shifts through every chain of both levels and checks that
+       ``pwr_off_req`` stays low (run on the top's clock-tree netlist, since
+       the top is not yet routed).
    * - DR-8
      - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
        tag word before the first write lands and drops the first presence bit,
@@ -97,7 +99,8 @@ second review of the plan. Every fix below is part of the specification.
      - Into the tile 0.40 + 0.40 ns, out of it 0.35 + 0.45 ns. The header path
        is registered in each spine segment, and the top's tree reaches each
        tile clock pin early by the tile's insertion delay.
-     - flat timing script, every mode and corner, not written yet
+     - ``scripts/flat_timing.sh``, every mode at SS and FF, written and seen
+       to fail on bad inputs; not yet run, because the top is not routed
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
@@ -113,8 +116,9 @@ second review of the plan. Every fix below is part of the specification.
      - major
      - Flow and sign-off read a run-time copy of each SRAM Liberty with its
        internal power removed, and drop figures are marked as estimates.
-     - ``scripts/sram_liberty.py`` writes the Liberty copies. The top power
-       report and the IR runs at both levels have not been run yet.
+     - ``scripts/sram_liberty.py`` writes the Liberty copies. The tile's
+       sign-off IR run passes (0.34% of VDD). The top's power report and IR
+       run wait for the routed top.
    * - DR-12
      - A tile that ends in a 7-word partial beat completes it with beat 62, and
        the next incompressible tile's beat 0 follows at once, so a one-beat

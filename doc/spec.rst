@@ -665,6 +665,12 @@ sequencer and is placed beside that tile's clock pin, and others load the port
 slices, the issue registers, the spine stages, the header queue and the output
 queue. Their test enable is ``scan_en`` or ``test_mode``.
 
+A clock gate is clocked ahead of its flops by its own subtree, so no port
+signal drives a gate's enable. The port slices' gates take the registered
+ready and skid state, and the exact load conditions, which hold
+``quadL_valid`` and ``bodyL_ready``, select hold muxes on the slices' data
+registers.
+
 Power domains and supply
 ------------------------
 
@@ -896,7 +902,7 @@ Sizes
      - 46,000
    * - ``fbc_top``
      - 17,000
-     - 37,674 counted per unit, tile as a black box
+     - 46,456 counted per unit, tile as a black box (top-place-5)
      - 34,000
 
 Sign-off accepts a synthesized netlist of up to 1.5 times the planned size, so
@@ -920,7 +926,7 @@ synthesis:
    * - ``fbc_lane`` (quad and body port slices, staging control, replay,
        credit counter)
      - 8
-     - 3,591, of which 1,730 in its two ``fbc_skid`` slices
+     - 4,685, of which 2,858 in its two ``fbc_skid`` slices
    * - ``fbc_clamp``
      - 8
      - 208
@@ -944,7 +950,8 @@ synthesis:
 The port slices are the largest difference from the plan. Every stream that
 crosses a registered boundary needs a skid entry, so each lane holds an output
 register and a skid entry of 158 bits on its quad port and of 167 bits on its
-body port. The design is neither padded nor cut to meet an estimate.
+body port, and their hold muxes add about 9,300 cells to the top (top-place-5).
+The design is neither padded nor cut to meet an estimate.
 
 Model checking
 --------------

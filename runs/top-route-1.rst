@@ -66,3 +66,24 @@ run. On the clock tree database:
      - PASS, 2,790 pins in the committed order
    * - SLVT share (``scripts/slvt_share.py``)
      - 4.6% of 58,062 cells
+   * - Scan shift (``scripts/scan_shift.sh top``), on the netlist of the
+       clock-tree database with the tile's netlist of tile-route-6 in each
+       tile
+     - PASS in 1,558 s: 21 chains, 0 wrong and 0 unknown bits, ``pwr_off_req``
+       low in all 3,729 cycles
+
+The scan chains of the top, from ``scripts/scan_shift.sh``:
+
+.. code-block:: text
+
+   chain 0: length 3665, inverting, 65 bits checked, 0 wrong, 0 unknown
+   chain 1: length 3664, not inverting, 66 bits checked, 0 wrong, 0 unknown
+   ...
+   chain 16: length 2574, not inverting, 1156 bits checked, 0 wrong, 0 unknown
+   chain 19: length 2573, inverting, 1157 bits checked, 0 wrong, 0 unknown
+   chain 20: length 71, inverting, 3659 bits checked, 0 wrong, 0 unknown
+   pwr_off_req: not low in 0 of 3729 cycles, 0 changes
+   SCAN PASS: 21 chains, pwr_off_req low throughout
+
+Chains 0 to 15 run through the tiles (two each), 16 to 19 through the top's
+core-clock flops and 20 through its register-clock flops.
