@@ -189,6 +189,16 @@ ideal clocks.
      - 0
      - 5,570
      - tile-route-4
+   * - tile-route-7
+     - fbc_tile
+     - sign-off
+     - +9.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 5,588
+     - tile-route-4
    * - top-cts-1 to top-cts-5
      - fbc_top
      - clock tree, before repair

@@ -1,4 +1,4 @@
-tile-route-4 to tile-route-6: skid strobe reset, a failed ECO, and routing margins
+tile-route-4 to tile-route-7: skid strobe reset, a failed ECO, and routing margins
 ===================================================================================
 
 tile-route-4 rebuilt the tile from synthesis on commit e5939a6, with the skid
@@ -66,9 +66,56 @@ closed, and one net still broke the slew limit:
 
 The slew misses of tile-route-5 all hang on one net, ``net1812``, which a
 BUFx10 from placement drives into 103 loads. The flow's own extraction put its
-slew under the limit, and sign-off's, which adds via resistance, put it 5%
-over. tile-route-6 repairs at global route with 20% of slew and load in hand.
+slew under the limit, and sign-off's put it 5% over.
 
-The worst hold path of tile-route-5 is ``u_ctrl.body_data[71]`` to
-``u_ctrl.skid_data[85]`` at FF (+5.2 ps), which leaves about the 4 to 6 ps
-that flat timing can lose inside a partition.
+tile-route-6 repaired at global route with 20% of slew and load in hand. The
+global-route estimate of that net stayed under the reduced limit, so nothing
+was repaired and the run reproduced tile-route-5 exactly; its sign-off run
+was stopped.
+
+tile-route-7 (commit acaa541) split nets of over 40 loads at global route.
+The repair inserted 229 buffers on 153 nets, but it chose BUFx2 buffers for
+the splits, and on extracted wires their loads are slower than before, at SS
+only:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+     fail slew/func/SS: 114 pins over; worst _37191_/A1 0.3716 ns (at most 0.32)
+
+``fanout6881``, a BUFx2, drives ``net6879`` into 41 loads. The flow's own
+report after extraction (``reports/6_final_electrical.txt``) shows the same
+114 pins, so the flow can see these misses once the wires are extracted; the
+global-route estimates are what hide them. The next run should size the
+split buffers against extracted wires. Every other check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-7
+   * - Setup, SS / TT / FF (ps)
+     - +9.9 / +145.5 / +202.8
+   * - Hold, FF (ps)
+     - +7.0
+   * - Slew over 0.32 ns
+     - 114 pins at SS, worst 0.372 ns; none at TT or FF
+   * - Static drop, VDD / VSS
+     - 0.34% / 0.27%
+   * - Power (mW)
+     - 13.35
+   * - Clock latency and skew (ps)
+     - 298.5 and 52.5
+   * - Cell area (um2) and placed cells
+     - 5,588 and 36,168
+   * - Checks passed
+     - 26, failed electrical
+
+The slew items stand in ``signoff/pending``, and a second run of the same
+database with them listed ends SIGNOFF OPEN (see ``runs/signoff.csv``). The
+scan shift simulation on the netlist of tile-route-7 passes: two chains of
+3,665 (inverting) and 3,664 flops, 0 wrong and 0 unknown bits.
+
+The worst hold path of tile-route-5 was ``u_ctrl.body_data[71]`` to
+``u_ctrl.skid_data[85]`` at FF (+5.2 ps), and tile-route-7 has +7.0 ps, about
+the 4 to 6 ps that flat timing can lose inside a partition.
