@@ -44,12 +44,20 @@ south edge band, and the nets in it are the crossbar streams
 demand there on M3 and M5 and horizontal demand, where the capacity is 0. The
 2,632 M7 pins of the south edge are spread evenly (about 47 in 10 um, against
 about 105 free M7 tracks), and none lies under an M7 strap, so the M7 tracks
-themselves suffice. The likely cause is that the global router's 2D stage
-routes these nets with horizontal legs over the tiles, on the way to port
-registers that the placer put elsewhere in the spine, and its layer
-assignment cannot then place them. This was not checked further; the next
-run should look at the guides of a few of these nets and where their port
-registers sit.
+themselves suffice.
+
+The guides of three of these nets show the cause. Hold repair at the clock
+tree put 4,685 buffers on the crossbar inputs, at their ports, and since no
+row lies under the south pins, legalization moved them to the nearest rows:
+the bottom of the spine, or the south end of the east block for lanes 6 and
+7. ``quad7_data[50]`` now runs from its pin at x = 533 um along M2 to M4 in
+the edge band and over the south tile to ``hold16471`` at (586.7, 10.0) um,
+and back. ``quad2_data[10]`` runs west along M2 in the edge band into the
+channel at x = 147 um and up it on M3 to ``hold16340`` at the bottom of the
+spine. The channels and the edge band carry what the M7 tracks over the tiles
+were planned for. The next run should keep hold buffers off the port nets
+(for example by repairing hold at the flops' inputs, or with a register
+stage at the pins), and route again.
 
 Nothing of the top was routed in detail, so the top has no GDS, no
 extracted parasitics and no whole sign-off run, and flat timing could not

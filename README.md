@@ -86,9 +86,12 @@ Open:
 
 * the tile's slew at SS: 114 loads of nets that a fanout limit split with
   BUFx2 buffers sized on global-route estimates (record tile-route-4)
-* the top's global routing, then its detailed routing, GDS, IR drop and
-  whole sign-off run, flat timing and the cross-level clock check
-  (`signoff/pending`)
+* the top's global routing: hold repair put 4,685 buffers on the crossbar
+  inputs at their ports, and legalization moved them to rows far from the
+  south edge, so the port nets run along the edge band and up the channels
+  instead of over the tiles on M7 (record top-route-1); then the top's
+  detailed routing, GDS, IR drop and whole sign-off run, flat timing and the
+  cross-level clock check (`signoff/pending`)
 * the crossbar inputs: `quadL_valid` selects 160 hold muxes in its slice after
   a 400 ps input delay and misses setup by 110 ps after the clock tree; a
   register stage at the pins is the likely fix, and with it the slices' clock
