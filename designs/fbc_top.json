@@ -74,7 +74,8 @@
       "+test=sleep +seed=4",
       "+test=resets +seed=5",
       "+test=regs +seed=6",
-      "+test=hdrcoll +seed=7"
+      "+test=hdrcoll +seed=7",
+      "+test=hdrqueue +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -202,6 +202,13 @@ module fbc_top_tb;
   bit flush_window = 1'b0;
   logic [HDR_W-1:0] writeback_data [4];
 
+  // header output bits that changed from one taken beat to the next
+  localparam int HDR_PAYLOAD_W = HDR_W + HDR_ADDR_W + 2;
+  bit hdr_watch = 1'b0;
+  int hdr_watched = 0;
+  logic [HDR_PAYLOAD_W-1:0] hdr_previous = '0;
+  logic [HDR_PAYLOAD_W-1:0] hdr_changed = '0;
+
   // every line written back, and the last header seen for each tile
   logic [HDR_LINE_W-1:0] log_line [LOG];
   logic [3:0] log_strobes [LOG];
@@ -793,7 +800,12 @@ module fbc_top_tb;
         if (!hdr_valid) fail("hdr_valid dropped before the beat was taken");
         else if ({hdr_addr, hdr_strobe, hdr_last, hdr_data} != hdr_was_payload) fail("header payload changed before it was taken");
       end
-      if (hdr_valid && hdr_ready) take_header_beat();
+      if (hdr_valid && hdr_ready) begin
+        take_header_beat();
+        if (hdr_watch && hdr_watched > 0) hdr_changed |= {hdr_data, hdr_addr, hdr_strobe, hdr_last} ^ hdr_previous;
+        if (hdr_watch) hdr_watched++;
+        hdr_previous = {hdr_data, hdr_addr, hdr_strobe, hdr_last};
+      end
       hdr_was_waiting = hdr_valid && !hdr_ready;
       hdr_was_payload = {hdr_addr, hdr_strobe, hdr_last, hdr_data};
     end
@@ -2257,6 +2269,91 @@ module fbc_top_tb;
     $display("  by step (h held, c counted and written back, x counted and left): %s", outcomes);
   endtask
 
+  // Flat and raw tiles give the shortest and longest bodies, mixed ones the
+  // spread of subblock sizes between them
+  function automatic family_t queue_family();
+    case ($urandom_range(0, 3))
+      0: return FAMILY_FLAT;
+      1: return FAMILY_NOISE;
+      default: return FAMILY_MIXED;
+    endcase
+  endfunction
+
+  // Header lines pile up behind a held hdr_ready and then leave under a
+  // random ready. Each pair of lines has complementary tags and sets, so two
+  // neighbouring beats from different lines differ in every address and tile
+  // index bit, and the tile families vary sizes and lengths from beat to beat.
+  task automatic run_hdrqueue();
+    localparam int PAIRS = 10;
+    logic [HDR_LINE_W-1:0] line;
+    logic [3:0] places;
+    int set_step;
+    int lines_before;
+    int unchanged;
+    hdr_watch = 1'b1;
+    hdr_watched = 0;
+    hdr_changed = '0;
+    set_step = 2 * $urandom_range(0, 15) + 1;
+
+    // let the first traffic's lines out
+    wait_headers();
+    core_cycles(100);
+
+    // complete lines, even lines on lanes 0 to 3 and odd lines on lanes 4 to 7, place p on lane p of its group
+    lines_before = lines_seen;
+    hdr_ready_percent = 0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      line = {16'($urandom), 1'b0, 5'(pair * set_step)};
+      for (int half = 0; half < 2; half++) begin
+        for (int place = 0; place < 4; place++) begin
+          push_draw(new_draw(4 * half + place, {half == 0 ? line : ~line, 2'(place)}, queue_family()), ORDER_SUBBLOCK);
+        end
+      end
+    end
+    core_cycles(1500);
+    $display("core cycle %0d: hdr_ready held low, %0d headers made, %0d lines written back", core_cycle, headers_made,
+             lines_seen - lines_before);
+    hdr_ready_percent = 50;
+    drain(8000, "complete lines behind a held hdr_ready");
+    wait_headers();
+    core_cycles(200);
+    if (pending_count() != 0) fail($sformatf("%0d headers of complete lines not written back", pending_count()));
+    if (lines_seen - lines_before != 2 * PAIRS) fail($sformatf("%0d lines written back, expected %0d", lines_seen - lines_before, 2 * PAIRS));
+
+    // partial lines of the same kind, written back by a flush that starts while hdr_ready is low
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      line = {16'($urandom), 1'b0, 5'(pair * set_step + 16)};
+      for (int half = 0; half < 2; half++) begin
+        places = 4'($urandom_range(1, 14));
+        for (int place = 0; place < 4; place++) begin
+          if (places[place]) push_draw(new_draw(4 * half + place, {half == 0 ? line : ~line, 2'(place)}, queue_family()), ORDER_RANDOM);
+        end
+      end
+    end
+    drain(6000, "partial lines");
+    wait_headers();
+    hdr_ready_percent = 0;
+    flush_window = 1'b1;
+    reg_write(REG_CONTROL, 32'h1);
+    reg_cycles(20);
+    hdr_ready_percent = 50;
+    flush_and_check();
+    hdr_ready_percent = 100;
+    hdr_watch = 1'b0;
+
+    // Every output bit must have changed between neighbouring beats, except
+    // hdr_data[103], which the header format holds at zero.
+    unchanged = 0;
+    for (int b = 0; b < HDR_PAYLOAD_W; b++) begin
+      if (!hdr_changed[b] && b != HDR_ADDR_W + 2 + 103) begin
+        unchanged++;
+        fail($sformatf("stimulus: bit %0d of {hdr_data, hdr_addr, hdr_strobe, hdr_last} never changed between neighbouring beats", b));
+      end
+    end
+    $display("core cycle %0d: %0d header beats taken, %0d of %0d output bits changed between neighbouring beats", core_cycle,
+             hdr_watched, HDR_PAYLOAD_W - unchanged - 1, HDR_PAYLOAD_W - 1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // main sequence
 
@@ -2315,6 +2412,7 @@ module fbc_top_tb;
       "resets": run_resets();
       "regs": run_regs();
       "hdrcoll": run_hdrcoll();
+      "hdrqueue": run_hdrqueue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
