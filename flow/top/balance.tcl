@@ -156,7 +156,7 @@ proc advance_late_groups {} {
   set moved 0
   dict for {driver mean} $means {
     set excess [expr {$mean - $target}]
-    if {$excess < 2 * $::balance_stage_ps} {
+    if {$excess < $::balance_stage_ps} {
       continue
     }
 

@@ -45,8 +45,44 @@ set column_pitch [ord::dbu_to_microns [expr {[lindex $columns 1] - [lindex $colu
 set m7_pitch [expr {$column_pitch / 12.0}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {[ord::dbu_to_microns [lindex $columns 0]] + $m7_offset}] -nets {VDD VSS}
 
-# Meshes of all three nets, so every bump lands on straps of its own net
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VDD_SW VSS}
+# Find the spine between the tile rows
+set spine_low 0
+set spine_high 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fbc_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < [[$block getDieArea] yCenter]} {
+    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+
+# Count the M8 supply straps that fall over the south tiles, the spine and the north tiles
+set core_area [$block getCoreArea]
+set core_low [ord::dbu_to_microns [$core_area yMin]]
+set core_high [ord::dbu_to_microns [$core_area yMax]]
+set band_straps {0 0 0}
+for {set y [expr {$core_low + $mesh_offset}]} {$y + $mesh_width <= $core_high} {set y [expr {$y + $m8_pitch}]} {
+  set centre [expr {$y + $mesh_width / 2.0}]
+  set band [expr {$centre < $spine_low ? 0 : ($centre < $spine_high ? 1 : 2)}]
+  lset band_straps $band [expr {[lindex $band_straps $band] + 1}]
+}
+puts "M8 supply straps over south tiles, spine, north tiles: $band_straps"
+
+# M8 pairs a ground strap with a supply strap of the band's own rail, so each rail gets twice
+# the metal that three shared nets would leave it
+set offset $mesh_offset
+foreach net {VDD_SW VDD VDD_SW} count $band_straps {
+  add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2.0 - $mesh_width}] -pitch $m8_pitch \
+    -offset $offset -number_of_straps $count -nets [list $net VSS]
+  set offset [expr {$offset + $count * $m8_pitch}]
+}
+
+# M9 keeps all three nets over the full height, so every bump lands on straps of its own net
+# and the ground and switched rail stay joined across the spine
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VDD_SW VSS}
 
 # Join the layers; V6 and V8 cut pitches widened to the deck's spacing
@@ -78,9 +114,69 @@ foreach {y0 y1} [list 0 $edge_band [expr {[ord::dbu_to_microns [$die yMax]] - $e
     lappend band_obstructions [odb::dbObstruction_create $block $layer 0 [ord::microns_to_dbu $y0] [ord::microns_to_dbu $east_x] [ord::microns_to_dbu $y1]]
   }
 }
+
+# Keep the tile bands' M8 off the east block, which runs on the always-on rail over the full height
+set m8 [[ord::get_db_tech] findLayer M8]
+set east_low [ord::microns_to_dbu $east_x]
+set east_bands [list [list [$die yMin] [ord::microns_to_dbu $spine_low]] [list [ord::microns_to_dbu $spine_high] [$die yMax]]]
+foreach band $east_bands {
+  lappend band_obstructions [odb::dbObstruction_create $block $m8 $east_low [lindex $band 0] [$die xMax] [lindex $band 1]]
+}
 pdngen
 foreach obstruction $band_obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+
+# List a net's straps on one layer
+proc strap_boxes {net layer} {
+  set boxes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Find the via arrays that pdngen made for M7 to M8 and M8 to M9 crossings
+foreach via [$block getVias] {
+  if {[string match via7_8_*_[expr {int($mesh_width * 1000)}]_* [$via getName]]} {
+    set via_m7 $via
+  }
+  if {[string match via8_9_[expr {int($mesh_width * 1000)}]_[expr {int($mesh_width * 1000)}]_* [$via getName]]} {
+    set via_m9 $via
+  }
+}
+
+# Continue the tile bands' M8 over the east block: supply straps on VDD, clear of the switched
+# rail's cut ends, and ground straps overlapping their own cut ends
+set east_start [expr {$east_low + [ord::microns_to_dbu $east_gap]}]
+set strap_height [ord::microns_to_dbu $mesh_width]
+foreach {band_net east_net} {VDD_SW VDD VSS VSS} {
+  set wire [odb::dbSWire_create [$block findNet $east_net] ROUTED]
+  set crossings [list $via_m7 [strap_boxes [$block findNet $east_net] M7] $via_m9 [strap_boxes [$block findNet $east_net] M9]]
+  foreach box [strap_boxes [$block findNet $band_net] M8] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $east_low || $y1 - $y0 != $strap_height || [info exists east_strap($east_net,$y0)]} {
+      continue
+    }
+    if {!(($y1 <= [ord::microns_to_dbu $spine_low]) || ($y0 >= [ord::microns_to_dbu $spine_high]))} {
+      continue
+    }
+    set east_strap($east_net,$y0) 1
+    set start [expr {$band_net eq $east_net ? $x1 - $strap_height : $east_start}]
+    odb::dbSBox_create $wire $m8 $start $y0 [$die xMax] $y1 STRIPE
+    foreach {via straps} $crossings {
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 >= $east_start && $sy0 <= $y0 && $sy1 >= $y1} {
+          odb::dbSBox_create $wire $via [expr {($sx0 + $sx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        }
+      }
+    }
+  }
 }
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out

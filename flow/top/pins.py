@@ -11,7 +11,10 @@ LANES = 8
 SIGNAL_LAYER = "M7"
 OPEN_LAYER = "M5"
 PIN_LENGTH = 0.256
-STRAP_CLEARANCE = 0.1
+# Keep pins a global-routing cell (0.57 um) clear of the M7 straps. The
+# router counts almost no capacity in a cell that a strap crosses, so pins in
+# such cells had been routed sideways to the channels along the die's edge.
+STRAP_CLEARANCE = 0.6
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database_in)

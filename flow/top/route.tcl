@@ -32,26 +32,31 @@ source $kit_rc
 set_wire_rc -clock -layer M5
 set_dont_use $synth_dont_use
 
-# Route signals and the tree up to M7, under the power-only M8 and M9
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Route signals and the tree up to M7, under the power-only M8 and M9.
+# FastRoute blocks the layer above a hardened block's top obstruction when
+# that layer is the highest routing layer, so with M7 on top it counted no M7
+# over the tiles. M8 is therefore listed with no capacity, which leaves M7
+# open over the tiles and keeps every wire off M8.
+set_routing_layers -signal $min_routing_layer-M8
+set_routing_layers -clock M4-M8
+set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+set_global_routing_layer_adjustment M8 1.0
 
-# Route globally with the CUGR engine. FastRoute counts no capacity on any
-# layer over a hardened tile, M7 included, which the tile leaves free: its M7
-# resources were 1.12 million with the tiles and 2.95 million without them,
-# and its M6 resources stayed the same with the tile's M6 obstruction taken
-# out. The south-edge nets then crossed the tiles on M3 and M5 with 190,000
-# overflows. CUGR takes them over on M7, in seconds. It runs once, after
-# the repairs: a second run in one session counted the first run's routes
-# again (85,063 overflows against 10,271) and left nets without guides.
-# After pin_access it left a net within one cell of the grid without a guide
-# (GRT-0076), so the detailed router finds the access points alone.
+# Even so, FastRoute counts 5 of the 9 M7 tracks of each routing cell over a
+# tile as taken where no net or shape is (a north tile of top-cts-13), and it
+# then sent the port wires round through the channels and the edge band
+# (805 overflows, 1,534 port nets turned aside). M7 gets 60% more capacity,
+# which gives back about the free tracks over the tiles. The spine's M7 is
+# counted high by as much, and carries under one wire a cell.
+set_global_routing_layer_adjustment M7 -0.6
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_congestion_first.rpt
 
-# Repair slew, setup and hold on placement estimates. The resizer cannot
-# build its wire trees from CUGR's routes (RSZ-0074), so the margins of the
-# clock-tree stage and sign-off's extraction stand between them.
-estimate_parasitics -placement
+# Repair slew, setup and hold on the global routes
+estimate_parasitics -global_routing
+puts "route: timing on the first global routes"
+report_tns -digits 1
+report_wns -digits 1
 free_cases
 repair_design -slew_margin 10 -cap_margin 10
 hold_cases
@@ -68,17 +73,29 @@ set_dont_use [get_lib_cells $hold_cells]
 place_hold_buffers $hold_before
 hold_cases
 
-# Legalize the repairs and route globally
+# Legalize the repairs and route globally again. The incremental mode
+# stopped on an edge usage that had wrapped below zero (GRT-0228) after the
+# repairs, so every net is routed afresh.
 move_cells_off_tiles
 detailed_placement
-global_route -use_cugr -allow_congestion -verbose
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_congestion.rpt
+
+# Stop before detailed routing on any overflow left
+set handle [open $reports/5_1_congestion.rpt]
+set overflows [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$overflows} {
+  error "route: $overflows global routing cells over capacity, see $reports/5_1_congestion.rpt"
+}
+puts "route: global routing has no overflow"
 global_connect
 check_placement -verbose
 check_supplies
 check_power_grid -net VDD_SW
 
 # Report timing before detailed routing
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/5_1_global_setup.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_1_global_hold.txt
@@ -93,6 +110,7 @@ write_db $out/5_1_global.odb
 # Route in detail on the layers set above
 set drc_report $reports/5_2_route_drc.rpt
 detailed_route \
+  -top_routing_layer M7 \
   -output_drc $drc_report \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -45,12 +45,15 @@ set mesh_width 1.6
 set mesh_spacing 2.0
 set mesh_pitch 10.8
 set mesh_offset 1.0
+set m8_pitch 5.4
+set east_gap 0.6
 set bump_pitch 50.0
 set bump_size 16.0
 
 # placement
 set macro_orientations {R0 MX MY}
 set place_density 0.55
+set sequencer_box {355.0 78.0 385.0 115.0}
 set scan_enable scan_en
 set scan_chains {clk_core {16 17 18 19} clk_reg {20}}
 set scan_not_last {*.stage1$*}
