@@ -71,10 +71,15 @@ block:
 
    final |  4 |  452 |  289 |  3 |  51 | +0.0% | -69.542 | -27641.8 | -561.5 | 18 | u_pwr_seq.count[9]/D
 
-The sequencer is now moved into the spine between lanes 4 and 5 after global
-placement, which brings the farthest lane within about 240 um and the east
-block within about 210 um. A placement region for it was tried first and made
-the global placer diverge (GPL-0304).
+Moving the sequencer into the spine between lanes 4 and 5 after global
+placement was tried twice in the rebuild that followed, and withdrawn. With
+its flops alone moved, the logic in front of them stayed in the east block
+and setup after the clock tree fell to -152.6 ps; with its traced
+combinational cone moved as well (522 cells), setup at placement fell to
+-452.7 ps after repair. A placement region for it made the global placer
+diverge (GPL-0304). The path stays open; registering the lanes' combined
+empty flag ahead of the sequencer would remove it, at the cost of one cycle
+in the drain, and is an RTL change.
 
 The incremental mode of FastRoute, used around the repairs, stopped with an
 edge usage that had wrapped below zero:
@@ -84,4 +89,7 @@ edge usage that had wrapped below zero:
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1037, 214) usage=65534 limit=3900
 
 The stage therefore routes every net again after the repairs, and stops
-before detailed routing if any routing cell is left over capacity.
+before detailed routing if any routing cell is left over capacity. Hold
+repair on the global routes outside the incremental mode had not finished
+the first of 3,533 endpoints after 35 minutes, so the hold repair alone runs
+inside it, and a failed update at its end is only reported.

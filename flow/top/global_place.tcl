@@ -68,33 +68,4 @@ foreach gate [$block getInsts] {
 }
 
 global_placement -timing_driven -density $place_density
-
-# Move the power sequencer into the spine between lanes 4 and 5, keeping its
-# cells' order. The placer put it in the east block, from where the lanes'
-# empty flags travelled up to 450 um into its counter and missed setup by
-# 69 ps after repair on global routes. A placement region for it made the
-# global placer diverge (GPL-0304).
-set sequencer {}
-foreach inst [$block getInsts] {
-  if {[string match u_pwr_seq.* [$inst getName]]} {
-    lappend sequencer $inst
-  }
-}
-set xs {}
-set ys {}
-foreach inst $sequencer {
-  lassign [$inst getLocation] x y
-  lappend xs $x
-  lappend ys $y
-}
-lassign [lmap value $sequencer_box {ord::microns_to_dbu $value}] box_x0 box_y0 box_x1 box_y1
-set x_low [tcl::mathfunc::min {*}$xs]
-set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-set y_low [tcl::mathfunc::min {*}$ys]
-set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
-foreach inst $sequencer x $xs y $ys {
-  $inst setLocation [expr {$box_x0 + ($x - $x_low) * ($box_x1 - $box_x0) / $x_span}] \
-    [expr {$box_y0 + ($y - $y_low) * ($box_y1 - $box_y0) / $y_span}]
-}
-puts "place: [llength $sequencer] sequencer cells moved into $sequencer_box"
 write_db $out/3_1_global.odb

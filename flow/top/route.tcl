@@ -64,11 +64,19 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 free_cases
 
 # Free the kit's delay cells for hold repair alone. Each quad input needs
-# 40 to 60 ps of delay at FF, which took three or four buffers a bit.
+# 40 to 60 ps of delay at FF, which took three or four buffers a bit. The
+# repair reroutes the nets it touches as it goes: outside the incremental
+# mode it had not finished the first of 3,533 endpoints after 35 minutes.
+# Every net is routed again below, so a failed incremental update is only
+# reported.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_before [hold_buffer_names]
 unset_dont_use [get_lib_cells $hold_cells]
+global_route -start_incremental
 repair_timing -hold -hold_margin 12
+if {[catch {global_route -end_incremental} message]} {
+  puts "route: incremental update after hold repair failed: $message"
+}
 set_dont_use [get_lib_cells $hold_cells]
 place_hold_buffers $hold_before
 hold_cases

@@ -53,7 +53,6 @@ set bump_size 16.0
 # placement
 set macro_orientations {R0 MX MY}
 set place_density 0.55
-set sequencer_box {355.0 78.0 385.0 115.0}
 set scan_enable scan_en
 set scan_chains {clk_core {16 17 18 19} clk_reg {20}}
 set scan_not_last {*.stage1$*}
