@@ -349,3 +349,13 @@ ideal clocks.
      - n/a
      - n/a
      - top-route-3
+   * - top-route-4
+     - fbc_top
+     - global route, trial of the stage
+     - -69.5
+     - -561.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - top-route-4

@@ -52,7 +52,7 @@ set_global_routing_layer_adjustment M7 -0.6
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/5_1_congestion_first.rpt
 
-# Repair slew, setup and hold on the global routes
+# Repair slew and setup on the global routes
 estimate_parasitics -global_routing
 puts "route: timing on the first global routes"
 report_tns -digits 1
@@ -64,19 +64,16 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 free_cases
 
 # Free the kit's delay cells for hold repair alone. Each quad input needs
-# 40 to 60 ps of delay at FF, which took three or four buffers a bit. The
-# repair reroutes the nets it touches as it goes: outside the incremental
-# mode it had not finished the first of 3,533 endpoints after 35 minutes.
-# Every net is routed again below, so a failed incremental update is only
-# reported.
+# 40 to 60 ps of delay at FF, which took three or four buffers a bit. Hold is
+# repaired on placement estimates: on the global routes the repair legalized
+# and rerouted after every few buffers, and had not finished its first pass
+# over 3,766 endpoints after 47 minutes (top-route-5). The misses that the
+# routes show are reported below.
+estimate_parasitics -placement
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_before [hold_buffer_names]
 unset_dont_use [get_lib_cells $hold_cells]
-global_route -start_incremental
 repair_timing -hold -hold_margin 12
-if {[catch {global_route -end_incremental} message]} {
-  puts "route: incremental update after hold repair failed: $message"
-}
 set_dont_use [get_lib_cells $hold_cells]
 place_hold_buffers $hold_before
 hold_cases
@@ -86,16 +83,10 @@ hold_cases
 # repairs, so every net is routed afresh.
 move_cells_off_tiles
 detailed_placement
-global_route -congestion_iterations 20 -allow_congestion -verbose \
+# Without -allow_congestion the router stops with an error (GRT-0119) on
+# any overflow left, so detailed routing starts only from a clean result
+global_route -congestion_iterations 20 -verbose \
   -congestion_report_file $reports/5_1_congestion.rpt
-
-# Stop before detailed routing on any overflow left
-set handle [open $reports/5_1_congestion.rpt]
-set overflows [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-if {$overflows} {
-  error "route: $overflows global routing cells over capacity, see $reports/5_1_congestion.rpt"
-}
 puts "route: global routing has no overflow"
 global_connect
 check_placement -verbose
@@ -115,10 +106,10 @@ report_checks -path_delay min -corner SS -format end -group_path_count 1 -digits
 report_checks -path_delay min -corner FF -format end -group_path_count 1 -digits 1
 write_db $out/5_1_global.odb
 
-# Route in detail on the layers set above
+# Route in detail up to M7
 set drc_report $reports/5_2_route_drc.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route \
-  -top_routing_layer M7 \
   -output_drc $drc_report \
   -drc_report_iter_step 5 \
   -verbose 1
