@@ -37,4 +37,7 @@ GDS and the timing views, and ran the whole sign-off on it:
 
 The two runs differ because the detailed router and the resizer give other
 results at another thread count; each repeats at its own. The run went on to
-build the top; its later steps had not finished when this record was written.
+build the top from the same clean checkout, through synthesis, placement and
+the clock tree, and was stopped in the top's routing stage to free the cores
+for the sign-off run of top-route-5. The top's steps of ``make signoff`` and
+the own checks after it have therefore not run from a clean checkout.

@@ -359,3 +359,23 @@ ideal clocks.
      - n/a
      - n/a
      - top-route-4
+   * - top-route-5
+     - fbc_top
+     - GDS, sign-off
+     - -50.1
+     - -3,067
+     - -46.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - top-route-5
+   * - release-1
+     - fbc_tile
+     - GDS, sign-off PASS
+     - +16.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - n/a
+     - release-1

@@ -10,9 +10,9 @@ each channel, falls back to raw where coding saves nothing, and packs the result
 into 128-bit body beats. A header cache merges the tile headers into 64-byte
 lines. The block sustains 32 pixels per clock.
 
-![The routed top, run top-route-3](runs/fbc_top-layout.png)
+![The routed top, run top-route-5](runs/fbc_top-layout.png)
 
-The routed top (run top-route-3): eight tiles in a north and a south row
+The routed top (run top-route-5): eight tiles in a north and a south row
 around the spine, with the staging regfiles in the spine and the header cache
 in the east block.
 
@@ -21,22 +21,32 @@ in the east block.
 The design is **not signed off**. The RTL is frozen at commit `69e24fb`
 (specification, section "RTL freeze"). The tile is signed off: its whole
 sign-off run on tile-route-10 ends SIGNOFF PASS in `func`, `sleep` and
-`shift` (28 checks). The top has been routed to GDS once (top-route-3), with
-no violation left by the detailed router, and a whole sign-off run on it
-found what the next top run must mend (record top-route-3): the clock-tree
-stage's balancing had fed 163 gated registers from the ungated tree (now
-mended, and checked by the stage), the global router's detours leave setup
-at -860 ps after extraction, and the static drop of the top's grid is 5.2%
-on VDD, 4.0% on VDD_SW and 4.6% on VSS against 1.8%. The top's routing
-stage now uses CUGR, since the stock global router counts no capacity over
-the tiles (record top-route-2). Flat timing and the cross-level clock check
-have not run on a valid routed top.
+`shift` (28 checks).
+
+The top was rebuilt from its floorplan (top-route-5) with a new power grid
+and routing stage. The stock global router now sees M7 over the tiles (M8 is
+listed with no capacity, record top-route-4) and ends with no overflow, and
+repair runs on its routes. The M8 straps pair ground with the rail of their
+band (the switched rail over the tile rows, the always-on rail over the spine
+and east block), and each bump feeds every strap of its net under the pad.
+The top is routed to GDS with no violation left by the detailed router and
+732,542 um of wire (top-route-5, commit `bb0b579`). Its whole sign-off run
+ends SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, equivalence, the
+RTL comparison, gate-level simulation, crossings, the grid, power, mutants
+and coverage among them, and 5 failed, each now listed in `signoff/pending`
+(the run read that file before the rows were added): setup -50.1 ps and hold -46.5 ps, because
+the clock tree was balanced and hold repaired on placement estimates while
+the router put clock nets on other layers; slew 0.436 ns on the header lines
+into the east block; a static drop of 2.72% / 1.91% / 2.32% on VDD,
+VDD_SW and VSS against 1.8%; and the sleep constraints, whose port delays
+reference a register that their own case analysis cuts off. Flat timing ran on the routed top with every
+tile in place (setup -81.0 ps, hold -46.5 ps, both on the top's own paths).
+The tile rebuilt from a clean checkout by `make signoff` (release-1) ends
+SIGNOFF PASS.
 
 Figures below come from the runs named, recorded in `runs/`. The signed-off
-tile is from commit `5f49c4c`, the top's clock tree from commit `4b8e209`
-with the balancing mended (top-cts-13), the top's routing and sign-off from
-commit `c55ab46` (top-route-3, void as a timing result), and the bench
-figures from CI on commit `5f49c4c`.
+tile is from commit `5f49c4c`, the top's clock tree and routing from commit
+`bb0b579` (top-route-5), and the bench figures from CI on commit `527a5d0`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,8 +54,8 @@ figures from CI on commit `5f49c4c`.
 | Hold after extraction, tile, FF | 0 | +7.2 ps | tile-route-10 |
 | Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | tile-route-10 |
 | Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | tile-route-10 |
-| Core clock, setup at SS, top, after the clock tree | 0.888 ns, WNS 0 | -8.8 ps, TNS -26.8 ps | top-cts-13 |
-| Port registers, top, against the mean at SS (placement estimates) | 44 ps | -35 to +21 ps, but the header queue's first entry +55 to +61 ps | top-cts-13 |
+| Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | -50.1 ps (243 endpoints) / -46.5 ps (771 endpoints) | top-route-5 |
+| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | -81.0 ps / -46.5 ps; inside the tiles +8.5 / +7.2 ps | top-route-5 (`make flat-timing`) |
 | Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
 | Throughput, one tile | 4 pixels per clock | 4.000 | `fbc_tile_tb +test=workload` |
 | Subblock transit, body ready high | 16 cycles | 15 (workload), 16 (worst run) | every `fbc_tile_tb` run |
@@ -56,12 +66,14 @@ figures from CI on commit `5f49c4c`.
 | Tile size, `ENTRIES` 4 to 7 | about 23,000 cells | 31,260 cells at `ENTRIES` = 4 | tile-route-10 |
 | Top size | about 17,000 cells | 41,815 cells | top-place-6 |
 | Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | tile-route-10 |
-| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 5.2%, 4.0%, 4.6% | top-route-3 |
+| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 2.72%, 1.91%, 2.32% | top-route-5 |
 | Tile DRC and LVS | clean | clean | tile-route-10 |
 | Tile power at SS, workload | | 13.40 mW | tile-route-10 |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `5f49c4c` |
-| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 27 of 30 and 20 of 20 | CI on commit `5f49c4c` |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS; top FAIL, 20 checks passed, 10 failed (record top-route-3) | tile-route-10, top-route-3 |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` |
+| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | CI on commit `527a5d0` |
+| Port registers, top, against their mean at TT / FF | 44 ps | 45.2 / 44.9 ps (14 and 15 of 4,551 over) | top-route-5 |
+| Port registers of both levels together, SS / FF | 44 ps | 63.4 / 56.1 ps | top-route-5 (`make clock-skew`) |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS; top FAIL, 24 checks passed, 5 failed (ir, slack, clocks, electrical, sdc), each in `signoff/pending` | tile-route-10, release-1, top-route-5 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
 or cut to meet them. The reasons are in the record tile-synth-1 and in the
@@ -88,19 +100,41 @@ Closed so far:
   clock tree leads each tile pin by the tile's own insertion delay
 * the scan shift simulation (`scripts/scan_shift.sh`), passing on the
   signed-off tile (tile-route-10, two chains of 3,665 and 3,664 flops) and on
-  the top's clock-tree netlist of top-cts-6
+  the top's final netlist (top-route-5, 21 chains through all eight tiles,
+  `pwr_off_req` low throughout, in Verilator and in four-state Icarus)
+* the top routed to GDS with no router violation, and its whole sign-off run
+  (top-route-5), with every miss in `signoff/pending`
+* flat timing and the cross-level clock check on the routed top (both fail,
+  `signoff/pending`)
 * own checks of the channels, both pin orders and the SLVT share
 * the RTL freeze, at commit `69e24fb`
+* the top's global routing with no overflow, and repair on its routes
+  (record top-route-4)
+* `make signoff` from a clean checkout rebuilds the tile and signs it off
+  (release-1, SIGNOFF PASS)
 
 Open:
 
-* the top's routing without detours: CUGR left a total wire overflow of
-  11,689, which the routers resolved with detours (189 nets over 40 fF), and
-  the repair, on placement estimates, did not see them (record top-route-3)
-* the top's power grid: static drop 5.2% / 4.0% / 4.6% against 1.8%
-* a valid top routing, GDS and whole sign-off run with its `levels` check,
-  then flat timing and the cross-level clock check (`signoff/pending`)
-* the scan shift simulation on the top's final netlist
+* the top's timing after routing (record top-route-5): setup -50.1 ps, hold
+  -46.5 ps, port registers within 63.4 ps of their mean against 44 ps. The
+  clock tree was built and balanced with clock wires estimated as M5, but the
+  router takes clock nets on M4 to M7, so gated branches arrive up to about
+  100 ps later on the routes; hold repaired on placement estimates then
+  missed on the routes, and its delay cells slowed setup paths
+* slew on the header lines into the east block (0.436 ns against 0.32 ns)
+* the sleep constraints: the stream ports' delays reference the register
+  that `at_mean_arrival` picks before the sleep case analysis, which cuts
+  that register's clock off, so in sleep those ports go untimed
+* `make signoff` of the top from a clean checkout (release-1 was stopped in
+  the top's routing stage)
+* the top's static IR drop: the banded grid and pad feed bring it from
+  5.16 / 3.96 / 4.60% (top-route-3) to 2.72 / 1.91 / 2.32% (top-route-5) on
+  VDD, VDD_SW and VSS against 1.8%; the east block's VDD is farthest from any
+  VDD bump, since every bump nearer to it lies over a tile
+* the power sequencer's counter, which the lanes' combined empty flag reaches
+  from up to 450 um away (-69.5 ps on the global routes of top-route-4, not
+  the worst path of top-route-5); registering that flag ahead of the
+  sequencer is an RTL change
 * pairs of tiles interleaved quad by quad reach 30.6 pixels per clock, because
   a slot is released only after its sixteenth subblock is read (the
   specification lists the source orders that hold 32)
