@@ -15,7 +15,7 @@ sdc = ["flow/constraints/fbc_top_func.sdc"]
 
 [[mode]]
 name = "sleep"
-sdc = ["flow/constraints/fbc_top_func.sdc", "flow/constraints/fbc_top_sleep.sdc"]
+sdc = ["flow/constraints/fbc_top_sleep.sdc", "flow/constraints/fbc_top_func.sdc"]
 
 [[mode]]
 name = "shift"
