@@ -1086,6 +1086,51 @@ with 3 tile indices and 2-quad subblocks explored all 47,131,696 states in
 header-cache model with 2 sets of 4-place lines had explored 39.8 million
 states, with 8.7 million still queued and no error.
 
+Surviving mutants
+-----------------
+
+The sign-off draw runs 30 mutants of each level against its testbench. Five
+survive, and each was argued equivalent at the ports: the mutated RTL and
+the real one give the same outputs for every input sequence that the
+interface allows. Each mutation was also applied by hand to a copy of the RTL,
+and every bench run still passed, as the argument predicts. The draw runs on
+a flattened netlist, so a bench check on an internal signal cannot be built
+for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why the ports cannot tell it apart
+   * - tile
+     - clock gate of quad 2 in the plane buffer fed the inverted clock
+     - Quad 2's held value is taken half a cycle early. It is read only in
+       the cycle after quad 3, and beats 0 to 3 arrive in four consecutive
+       cycles, so beat 2 is never followed directly by a later read of the
+       early value.
+   * - tile
+     - bit 15 of word 16's kept value in the compactor inverted
+     - Word 16 takes its kept value only at a fill of 24 or more. Beat
+       alignment bounds the fill at 23 (section "Compactor"), which an
+       exhaustive search of the legal word counts confirms.
+   * - tile
+     - bit 8 of word 23's placed value inverted
+     - Word 23 is read only through word 15's kept value, which needs a fill
+       of 24 or more, as above.
+   * - top
+     - lane 4's tile clock enable held at 1
+     - The clock differs only while the enable is low, and then the clamps
+       are closed. Every gated period ends through the tile reset, and every
+       unreset flop is written before it is read, so the difference is power
+       alone.
+   * - top
+     - the middle header stage's valid dropped from lane 2's ``header_busy``
+     - A tile drives ``hdr_valid`` for four consecutive cycles, so the middle
+       of lane 2's three header stages is never busy alone. A shorter
+       run needs a reset or a rail fault, after which the sequencer restarts
+       every tile for at least 16 cycles before it reads the flag.
+
 RTL freeze
 ----------
 

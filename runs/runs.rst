@@ -379,3 +379,33 @@ ideal clocks.
      - 0
      - n/a
      - release-1
+   * - top-eco-1
+     - fbc_top
+     - ECO on top-route-5, three attempts stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - up to 1,097,541 in the first pass
+     - n/a
+     - top-eco
+   * - top-eco-2
+     - fbc_top
+     - ECO on top-route-5, routed again, withdrawn
+     - -78.9
+     - -13,945
+     - -35.5 (FF)
+     - 0
+     - 0
+     - n/a
+     - top-eco
+   * - top-cts-14
+     - fbc_top
+     - clock tree, trial with wide leaves cut
+     - -13.5
+     - -32.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top-eco

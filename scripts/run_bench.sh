@@ -19,31 +19,13 @@ case "$bench" in
     ;;
 esac
 
-# the runs, as signoff gives them
-tile_runs=(
-  "+test=workload"
-  "+test=flat +seed=2"
-  "+test=worst +seed=3"
-  "+test=case5 +seed=4"
-  "+test=dr12 +seed=5"
-  "+test=slots +seed=6"
-  "+test=grants +seed=11"
-  "+test=backpressure +seed=7"
-  "+test=reset +seed=8"
-  "+test=mixed +seed=9"
-  "+test=mixed +seed=10"
-  "+test=interleave31 +seed=12"
-)
-top_runs=(
-  "+test=workload"
-  "+test=frame"
-  "+test=orders +seed=2"
-  "+test=backpressure +seed=3"
-  "+test=sleep +seed=4"
-  "+test=resets +seed=5"
-  "+test=regs +seed=6"
-  "+test=hdrcoll +seed=7"
-)
+# the runs, as the sign-off configuration gives them
+mapfile -t all < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  "designs/fbc_${bench}.json")
+if [ ${#all[@]} -eq 0 ]; then
+  echo "no bench runs in designs/fbc_${bench}.json" >&2
+  exit 2
+fi
 
 # pick runs by test name, all when none is named
 names=()
@@ -57,13 +39,7 @@ while [ $# -gt 0 ]; do
   names+=("$1")
   shift
 done
-if [ "$bench" = tile ]; then
-  all=("${tile_runs[@]}")
-  period=0.888
-else
-  all=("${top_runs[@]}")
-  period=0.888
-fi
+period=0.888
 runs=()
 for run in "${all[@]}"; do
   if [ ${#names[@]} -eq 0 ]; then
@@ -122,7 +98,7 @@ for run in "${runs[@]}"; do
   fi
   printf '%-28s %s %6.2f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   if [ "$verdict" = FAIL ]; then
-    grep 'BENCH FAIL' "$log" | head -3 | sed 's/^/    /'
+    grep 'BENCH FAIL' "$log" | head -3 | sed 's/^/    /' || true
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
