@@ -194,3 +194,46 @@ The project's own checks on the same database:
 Flat timing finds the tile's inside paths as the tile's own sign-off does
 (+8.5 ps setup, +7.2 ps hold), and 0.4 to 2.1 ps of hold missing on paths
 across the tile boundary at FF, which the views do not show.
+
+Second sign-off run, sleep constraints corrected
+------------------------------------------------
+
+The sleep mode read its clamp ties after the functional constraints, whose
+port budgets had already taken a lane's staging flop, behind that lane's
+issue clock gate, as their reference register. The ties stop the gate, so
+the reference had no clock and the stream ports went untimed. With the sleep
+file read first (commit ``346690a``), the whole sign-off ran again on the same
+database (``signoff run signoff/fbc_top.toml -j 8 --record``, 38 minutes),
+with every earlier miss listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  sdc          33 of 33 items passed, 2089 s
+   OPEN  slack        41 of 54 items passed, 561 s
+   OPEN  clocks       18 of 24 items passed, 2083 s
+   OPEN  electrical   10 of 19 items passed, 560 s
+   OPEN  ir           0 of 3 items passed, 772 s
+   SIGNOFF OPEN fbc_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sleep mode is now timed like the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sleep mode
+     - First run
+     - Second run
+   * - setup at SS
+     - -50.1 ps, 227 endpoints
+     - -51.9 ps, 227 endpoints (``hdr_ready`` to the header queue select)
+   * - hold at FF
+     - -38.6 ps, 360 endpoints
+     - -38.6 ps, 605 endpoints
+   * - port registers against their mean at FF
+     - not judged
+     - 45.2 ps (6 of 1,878 over 44.4 ps)
+
+Flat timing ran again for the new sleep constraints (``scripts/flat_timing.sh``,
+func and shift unchanged): in sleep, setup -80.8 ps and hold -38.6 ps on the
+top's own paths, and 3,120 top endpoints without a check, all of them scan
+inputs fed from the tied clamps.

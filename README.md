@@ -23,30 +23,36 @@ The design is **not signed off**. The RTL is frozen at commit `69e24fb`
 sign-off run on tile-route-10 ends SIGNOFF PASS in `func`, `sleep` and
 `shift` (28 checks).
 
-The top was rebuilt from its floorplan (top-route-5) with a new power grid
-and routing stage. The stock global router now sees M7 over the tiles (M8 is
-listed with no capacity, record top-route-4) and ends with no overflow, and
-repair runs on its routes. The M8 straps pair ground with the rail of their
-band (the switched rail over the tile rows, the always-on rail over the spine
-and east block), and each bump feeds every strap of its net under the pad.
 The top is routed to GDS with no violation left by the detailed router and
-732,542 um of wire (top-route-5, commit `bb0b579`). Its whole sign-off run
-ends SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, equivalence, the
-RTL comparison, gate-level simulation, crossings, the grid, power, mutants
-and coverage among them, and 5 failed, each now listed in `signoff/pending`
-(the run read that file before the rows were added): setup -50.1 ps and hold -46.5 ps, because
-the clock tree was balanced and hold repaired on placement estimates while
-the router put clock nets on other layers; slew 0.436 ns on the header lines
-into the east block; a static drop of 2.72% / 1.91% / 2.32% on VDD,
-VDD_SW and VSS against 1.8%; and the sleep constraints, whose port delays
-reference a register that their own case analysis cuts off. Flat timing ran on the routed top with every
-tile in place (setup -81.0 ps, hold -46.5 ps, both on the top's own paths).
-The tile rebuilt from a clean checkout by `make signoff` (release-1) ends
-SIGNOFF PASS.
+732,542 um of wire (top-route-5, commit `bb0b579`). Its latest whole sign-off
+run, on that database with the corrected sleep constraints of commit
+`346690a`, ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, the
+constraints in every mode, equivalence, the RTL comparison, gate-level
+simulation, crossings, the grid, power, mutants and coverage among them, and
+4 stay open, each listed in `signoff/pending` with its figure and cause:
+
+* slack: setup -50.1 ps at SS and hold -46.5 ps at FF, because the clock
+  tree was balanced and hold repaired on placement estimates while the routed
+  clock nets arrive otherwise
+* clocks: a clock slew of 175.8 ps at TT on 200 pins, on ten leaves whose
+  sinks the tree builder spread over 96 to 167 um, and port registers up to
+  45.2 ps from their mean against 44.4 ps
+* electrical: slew of 0.436 ns on the header lines into the east block
+* ir: a static drop of 2.72% / 1.91% / 2.32% on VDD, VDD_SW and VSS against
+  1.8%
+
+An ECO stage that repaired the routed top on its extracted wires was tried
+and withdrawn (record top-eco): the repair met its margins, but routing only
+the touched nets diverged, and routing every net again moved the clock and
+left setup at -78.9 ps. Flat timing ran on the routed top with every tile in
+place (setup -81.0 ps, hold -46.5 ps, both on the top's own paths). The tile
+rebuilt from a clean checkout by `make signoff` (release-1) ends SIGNOFF
+PASS.
 
 Figures below come from the runs named, recorded in `runs/`. The signed-off
 tile is from commit `5f49c4c`, the top's clock tree and routing from commit
-`bb0b579` (top-route-5), and the bench figures from CI on commit `527a5d0`.
+`bb0b579` (top-route-5), its sign-off verdict from commit `346690a`, and the
+bench figures from CI on commit `527a5d0`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,7 +61,7 @@ tile is from commit `5f49c4c`, the top's clock tree and routing from commit
 | Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | tile-route-10 |
 | Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | tile-route-10 |
 | Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | -50.1 ps (243 endpoints) / -46.5 ps (771 endpoints) | top-route-5 |
-| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | -81.0 ps / -46.5 ps; inside the tiles +8.5 / +7.2 ps | top-route-5 (`make flat-timing`) |
+| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | func -81.0 / -46.5 ps, sleep -80.8 / -38.6 ps; inside the tiles +8.5 / +7.2 ps | top-route-5 (`make flat-timing`) |
 | Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
 | Throughput, one tile | 4 pixels per clock | 4.000 | `fbc_tile_tb +test=workload` |
 | Subblock transit, body ready high | 16 cycles | 15 (workload), 16 (worst run) | every `fbc_tile_tb` run |
@@ -70,10 +76,10 @@ tile is from commit `5f49c4c`, the top's clock tree and routing from commit
 | Tile DRC and LVS | clean | clean | tile-route-10 |
 | Tile power at SS, workload | | 13.40 mW | tile-route-10 |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` |
-| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | CI on commit `527a5d0` |
+| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` |
 | Port registers, top, against their mean at TT / FF | 44 ps | 45.2 / 44.9 ps (14 and 15 of 4,551 over) | top-route-5 |
 | Port registers of both levels together, SS / FF | 44 ps | 63.4 / 56.1 ps | top-route-5 (`make clock-skew`) |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS; top FAIL, 24 checks passed, 5 failed (ir, slack, clocks, electrical, sdc), each in `signoff/pending` | tile-route-10, release-1, top-route-5 |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS; top OPEN, 25 checks passed, 4 open (ir, slack, clocks, electrical) | tile-route-10, release-1, top-route-5 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
 or cut to meet them. The reasons are in the record tile-synth-1 and in the
@@ -112,25 +118,31 @@ Closed so far:
   (record top-route-4)
 * `make signoff` from a clean checkout rebuilds the tile and signs it off
   (release-1, SIGNOFF PASS)
+* the sleep constraints: the clamps are tied ahead of the port budgets, so
+  the budgets' reference register keeps its clock and every stream port is
+  timed in sleep (the constraint check passes in all three modes)
+* the top's whole sign-off run with every open check in `signoff/pending`
+  (SIGNOFF OPEN)
 
 Open:
 
-* the top's timing after routing (record top-route-5): setup -50.1 ps, hold
-  -46.5 ps, port registers within 63.4 ps of their mean against 44 ps. The
-  clock tree was built and balanced with clock wires estimated as M5, but the
-  router takes clock nets on M4 to M7, so gated branches arrive up to about
-  100 ps later on the routes; hold repaired on placement estimates then
-  missed on the routes, and its delay cells slowed setup paths
-* slew on the header lines into the east block (0.436 ns against 0.32 ns)
-* the sleep constraints: the stream ports' delays reference the register
-  that `at_mean_arrival` picks before the sleep case analysis, which cuts
-  that register's clock off, so in sleep those ports go untimed
+* the top's timing after routing: setup -50.1 ps, hold -46.5 ps, port
+  registers within 63.4 ps of their mean across both levels against 44 ps.
+  The clock tree was built and balanced with clock wires estimated as M5, and
+  the long nets near the root of the core clock take other layers and detours
+  on every routing (records top-route-5 and top-eco). Next: route the clock
+  nets first, on the layers and widths the tree is estimated with, keep them
+  through the repair, and repair on the extracted wires
+* the clock slew on the leaves that the tree builder spreads too far: cutting
+  them right after the tree builder (trial top-cts-14) took the worst clock
+  slew on placement estimates from 177.2 to 131.0 ps at SS, not yet enough
+* slew on the header lines into the east block (0.436 ns against 0.32 ns), a
+  weak delay cell of the hold repair driving twelve cache entries
 * `make signoff` of the top from a clean checkout (release-1 was stopped in
   the top's routing stage)
-* the top's static IR drop: the banded grid and pad feed bring it from
-  5.16 / 3.96 / 4.60% (top-route-3) to 2.72 / 1.91 / 2.32% (top-route-5) on
-  VDD, VDD_SW and VSS against 1.8%; the east block's VDD is farthest from any
-  VDD bump, since every bump nearer to it lies over a tile
+* the top's static IR drop: 2.72 / 1.91 / 2.32% on VDD, VDD_SW and VSS
+  against 1.8% (top-route-5); the east block's VDD is farthest from any VDD
+  bump, since every bump nearer to it lies over a tile
 * the power sequencer's counter, which the lanes' combined empty flag reaches
   from up to 450 um away (-69.5 ps on the global routes of top-route-4, not
   the worst path of top-route-5); registering that flag ahead of the
