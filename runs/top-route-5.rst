@@ -229,9 +229,9 @@ The sleep mode is now timed like the others:
    * - hold at FF
      - -38.6 ps, 360 endpoints
      - -38.6 ps, 605 endpoints
-   * - port registers against their mean at FF
-     - not judged
-     - 45.2 ps (6 of 1,878 over 44.4 ps)
+   * - stream ports without a check
+     - 1,301 inputs, 1,511 outputs
+     - none
 
 Flat timing ran again for the new sleep constraints (``scripts/flat_timing.sh``,
 func and shift unchanged): in sleep, setup -80.8 ps and hold -38.6 ps on the
