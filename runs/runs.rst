@@ -409,3 +409,13 @@ ideal clocks.
      - n/a
      - n/a
      - top-eco
+   * - top-cts-15
+     - fbc_top
+     - clock tree, trial with smaller clusters
+     - +0.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top-eco

@@ -129,3 +129,48 @@ lane 7's quad-pin registers (up to 116 ps) were not cut, because they span
 under 80 um, and one cut group still joins flops 60 um apart across the leaf's
 shorter side. The next clock-tree run should bound each leaf by the slew that
 it gives, not by its span alone.
+
+The tree builder's clustering was then tried alone on the same placement,
+with the clock tree built and nothing after it, counting the clock nets that
+drive 10 or more sinks over more than 80 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks a cluster / diameter
+     - Clock buffers
+     - Wide nets
+     - Widest
+   * - 20 / 60 um (the stage's setting)
+     - 1,412
+     - 11
+     - 165.5 um
+   * - 20 / 30 um
+     - 1,417
+     - 4
+     - 163.6 um
+   * - 12 / 40 um
+     - 1,519
+     - 3
+     - 101.7 um
+   * - 10 / 30 um
+     - 1,563
+     - 2
+     - 102.2 um
+
+The whole clock-tree stage then ran once with clusters of 12 sinks within
+40 um and the three wide leaves left cut (trial top-cts-15, not committed).
+Setup after repair met on placement estimates (+0.6 ps, TNS 0, against -24.1
+ps), and the worst register clock slew fell from 177.2 to 116.2 ps at SS,
+now on lane 7's quad-pin leaves of up to 19 sinks, which the builder clusters
+apart from the register tree. The balancing step, however, left one or more
+groups at up to 858.1 ps against a target near 732 ps, which it found no
+earlier net to feed from:
+
+.. code-block:: text
+
+   balance: pass 1, 1199 groups from 465.7 to 866.9 ps, target 711.2 ps, 418 buffers added
+   balance: after, 1199 groups from 667.2 to 858.1 ps, 790 buffers in all
+
+That late group has to be found and fed earlier before the setting is taken
+into the flow.

@@ -135,7 +135,9 @@ Open:
   through the repair, and repair on the extracted wires
 * the clock slew on the leaves that the tree builder spreads too far: cutting
   them right after the tree builder (trial top-cts-14) took the worst clock
-  slew on placement estimates from 177.2 to 131.0 ps at SS, not yet enough
+  slew on placement estimates from 177.2 to 131.0 ps at SS, and smaller
+  clusters with the cut (trial top-cts-15) to 116.2 ps, but left a balancing
+  group about 125 ps late (record top-eco)
 * slew on the header lines into the east block (0.436 ns against 0.32 ns), a
   weak delay cell of the hold repair driving twelve cache entries
 * `make signoff` of the top from a clean checkout (release-1 was stopped in
