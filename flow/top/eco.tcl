@@ -150,8 +150,27 @@ report_electrical before $reports/5_3_eco_electrical_before.txt
 
 # Repair slew and load with the test controls free, then setup with them
 # held. Setup repair sizes cells alone, so that few routed nets change.
+# The cells on clock nets are freed for slew repair alone, since it stops
+# (RSZ-3006) where it buffers a net with a held load, such as a flop's scan
+# input on top-route-9. A held cell that it resizes gets its master back,
+# so that no routed clock net changes.
 free_cases
+set held_masters [dict create]
+dict for {name inst} $held_cells {
+  dict set held_masters $name [[$inst getMaster] getName]
+  $inst setDoNotTouch 0
+}
 repair_design -slew_margin 10 -cap_margin 10
+set restored 0
+dict for {name inst} $held_cells {
+  set master [dict get $held_masters $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell $name $master
+    incr restored
+  }
+  $inst setDoNotTouch 1
+}
+puts "eco: $restored cells on clock nets resized by slew repair and given their masters back"
 hold_cases
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
 report_slack "after setup repair"
