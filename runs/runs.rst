@@ -559,3 +559,23 @@ ideal clocks.
      - n/a
      - n/a
      - top-clock
+   * - top-eco-3
+     - fbc_top
+     - ECO stage on release-2's routed database, detailed routing not finished
+     - +10.1 (before routing)
+     - n/a
+     - -14.1 (FF, before routing)
+     - n/a
+     - n/a
+     - n/a
+     - top-route-9
+   * - top-route-9
+     - fbc_top
+     - routed, 0 router violations; ECO stage stopped in slew repair (RSZ-3006)
+     - -36.5
+     - n/a
+     - -15.2 (FF)
+     - n/a
+     - 0
+     - n/a
+     - top-route-9
