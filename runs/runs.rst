@@ -579,3 +579,13 @@ ideal clocks.
      - 0
      - n/a
      - top-route-9
+   * - top-cts-22
+     - fbc_top
+     - global routes, balancing with repeated feeds alone, not kept
+     - -80.7
+     - -8,520.5
+     - +4.6 (FF)
+     - 0
+     - n/a
+     - n/a
+     - top-clock

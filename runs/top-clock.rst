@@ -236,3 +236,82 @@ minutes on one core without finishing (release-2's whole routing repair took
 11), and the run was stopped. Which change caused the hold misses on the
 routes was not separated. Both were taken out again (commit ``5598a48``), so
 the tree is release-2's.
+
+Repeated feeds alone (top-cts-22)
+---------------------------------
+
+top-route-8 combined the repeated feeds of top-cts-20 with an early reset
+group and did not converge, and the two changes were not separated there.
+top-cts-22 ran the top from synthesis to the global routes at commit
+``8a4ed48`` with the balancing of commit ``bad212a`` (repeated feeds) and
+nothing else changed, at 4 threads beside release-3, from release-3's tile.
+It was stopped once the route stage had written its global-route database,
+and compared with release-3's own top at the same point. Both trees were
+timed again by ``scripts/clock_on_routes.tcl`` on a global routing of their
+own. Offsets are from the mean arrival of the top's registers, SS / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-3 (balancing of ``8a4ed48``)
+     - top-cts-22 (repeated feeds)
+   * - Balancing buffers
+     - 844
+     - 744
+   * - Hold buffers in the clock-tree stage
+     - 4,942
+     - 4,882
+   * - Setup at the end of the clock-tree stage, placement estimates
+     - 0.0 ps
+     - -118.7 ps (TNS -1.68 ns)
+   * - Route stage, hold buffers in its two rounds
+     - 2,803 and 61
+     - 2,392 and 36
+   * - Route stage, ahead of detailed routing: setup WNS / TNS
+     - -52.8 ps / -2.05 ns
+     - -80.7 ps / -8.52 ns
+   * - Route stage, hold left after its last repair
+     - -22.6 ps at FF (lane 7's quad inputs)
+     - met, +4.6 ps at FF
+   * - Port registers, farthest from the mean
+     - +45.9 / +52.6 ps
+     - +67.3 / +62.2 ps
+   * - Same, without lane 6's three valid flops
+     - +45.9 / +52.6 ps
+     - +35.2 / +40.3 ps
+   * - Header outputs (479), farthest
+     - +36.0 / +45.2 ps
+     - -7.8 / +24.2 ps
+   * - Body outputs (2,744), farthest
+     - +45.9 / +52.6 ps
+     - +27.4 / +39.0 ps
+   * - Lane 7's quad pin registers, mean offset
+     - +24.6 / +33.4 ps
+     - +2.7 / +1.0 ps
+   * - Tile clock pins, spread
+     - 34.9 / 28.7 ps
+     - 57.7 / 47.8 ps
+   * - Worst clock slew
+     - 152.2 / 129.1 ps
+     - 152.6 / 95.7 ps
+
+The repeated feeds again bring the header, body and lane 7 registers
+towards the mean, as in top-cts-20, and their hold repair on the global
+routes finishes. Two things go the other way: lane 6's quad valid flops
+(``pin_valid``, ``skid_valid``, ``out_valid``) sit 67 ps late, and the tile
+clock pins spread 23 ps wider. Traced at SS on the global routes, lane 6's
+valid flops hang on leaf ``clkbuf_leaf_160_clk_core_regs``, fed through one
+balancing buffer, ``clkbuf_balance_390`` (BUFx2), from the 36.5 fF net of
+``clkbuf_5_22_0_clk_core_regs``; that stage, the wire to the buffer and the
+buffer, takes 168.3 ps, and the flops' clock arrives at 775.9 ps. Setup on
+the global routes is also worse;
+its worst path (lane 4's ``out_data[145]`` into the slot ``present`` flags)
+starts with a 130 ps delay cell (``hold17420``, HB4) that the clock-tree
+stage's hold repair put on the flop's output, ahead of the setup-critical
+cone. The clock-tree stage had met setup on estimates before its hold
+repair and ended at -118.7 ps after it, so the hold repair, not the tree,
+costs that setup. Not kept: the change was not taken into the flow, since
+its routed setup and the tile spread are worse, and one routed run does
+not separate the tree's part from the global router's variation (about
+24 ps standard deviation, record top-cts-20).
