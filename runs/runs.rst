@@ -589,3 +589,13 @@ ideal clocks.
      - n/a
      - n/a
      - top-clock
+   * - release-3
+     - both
+     - ``make signoff`` from a clean checkout; tile SIGNOFF PASS and release PASS, top in detailed routing when recorded
+     - -52.8 (top, global routes)
+     - -2,045.7 (top, global routes)
+     - -22.6 (top, FF, global routes)
+     - 0
+     - n/a
+     - n/a
+     - release-3

@@ -51,27 +51,44 @@ tiles' clock trailing the top's by 90.1 ps. Every open or failing item is in
 `signoff/pending` with its cause, and the whole run is recorded in
 `runs/release-2.rst`, against top-route-6 line by line.
 
+A second clean-checkout run, release-3 (commit `8a4ed48`, the first with
+the clamp fix and the ECO stage), was started and did not complete within
+its session: on its machine the tile took 95.7 minutes to GDS against 45.7
+in release-2, and each of the top's stages 1.3 to 2 times as long. Its tile
+ends SIGNOFF PASS (26 checks), and `signoff run signoff/fbc_tile.toml
+--release` passes on that tile (28 checks, the lock compared). The top had
+reached detailed routing, with setup -52.8 ps and hold -22.6 ps at FF on the
+global routes; its ECO stage, sign-off and the own checks had not run.
+Record `runs/release-3.rst`. The top's figures below therefore stay those
+of release-2.
+
 Since release-2, the route and final stages read the port budgets on wired
 timing (they had picked their reference register with no wires, record
 top-ir-1), and a scripted ECO stage repairs the routed top on its extracted
 parasitics and routes only what it changed (`flow/top/eco.tcl`). On
 top-route-7's routed database it took setup from -45.8 to +10.1 ps and hold
 at FF from -33.7 to +0.4 ps ahead of its detailed routing, with 681 nets to
-route again. No ECO has yet completed its detailed routing. A routed run
-with the ECO and the clamp fix is the next step. A trial that balanced the
+route again. No ECO has yet completed its detailed routing: on top-route-9
+it stopped in its slew repair on a held flop (fixed in commit `8a4ed48`),
+and on release-2's database the second detailed router beside it ran the
+machine out of memory (record top-route-9). A trial that balanced the
 tree with repeated feeds (top-cts-20) improved the port registers on the
 global routes, but combined with an early reset synchronizer in top-route-8
-it did not converge and was taken out (record top-clock).
+it did not converge and was taken out. The repeated feeds alone
+(top-cts-22, to the global routes) brought the header, body and lane 7 port
+registers within 40.3 ps of their mean but left lane 6's valid flops 67 ps
+late and routed setup worse, and were not kept (record top-clock).
 
-Figures below come from release-2 (commit `ccf5104`) unless the row names
-another run, and the bench figures from the top's sign-off in release-2.
+Figures below come from release-2 (commit `ccf5104`) for the top and from
+release-3 (commit `8a4ed48`) for the tile, unless the row names another
+run, and the bench figures from the top's sign-off in release-2.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup after extraction, tile, SS / TT / FF | 0.888 ns, WNS 0 | +16.3 / +147.4 / +201.6 ps | release-2 |
-| Hold after extraction, tile, FF | 0 | +8.0 ps | release-2 |
-| Slew, tile, every mode and corner | 0.32 ns | 0.262 ns worst, 0 pins over | release-2 |
-| Port registers, tile, against their mean at SS | 44 ps | 14.0 ps | release-2 |
+| Core clock, setup after extraction, tile, SS / TT / FF | 0.888 ns, WNS 0 | +9.2 / +148.4 / +203.4 ps | release-3 |
+| Hold after extraction, tile, FF | 0 | +7.2 ps | release-3 |
+| Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | release-3 |
+| Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | release-3 |
 | Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | -61.0 ps (15 endpoints), output -40.3 ps (67) / -13.5 ps (44) | release-2 |
 | Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | func -64.0 / -18.0 ps, sleep -66.8 / -18.0 ps; into the tiles +75.9 / -18.0 ps; inside the tiles +16.3 / +8.0 ps | release-2 (`make flat-timing`) |
 | Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
@@ -84,17 +101,17 @@ another run, and the bench figures from the top's sign-off in release-2.
 | Tile size, `ENTRIES` 4 to 7 | about 23,000 cells | 31,260 cells at `ENTRIES` = 4 | release-2 |
 | Top size | about 17,000 cells | 42,002 cells | release-2 |
 | Top power at SS, peak load | | 184.3 mW | release-2 |
-| Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-2 |
+| Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-3 |
 | Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.30%, 1.71%, 1.74% | release-2 |
 | Static IR drop, both levels added, VDD_SW / VSS | 2.4% | 2.05%, 2.00% | release-2 |
 | DRC and LVS, tile and top | clean | clean | release-2 |
-| Tile power at SS, workload | | 13.40 mW | release-2 |
+| Tile power at SS, workload | | 13.40 mW | release-3 |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-2 (top) |
 | Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
 | Port registers, top, against their mean at SS / TT / FF | 44 ps | 60.4 / 55.4 / 51.2 ps (21 of 4,549 over) | release-2 |
 | Clock slew, top, TT | 60 ps | 99.7 ps on 24 pins | release-2 |
 | Port registers of both levels together, SS / FF | 44 ps | 101.6 / 57.5 ps | release-2 (`make clock-skew`) |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS; top FAIL, 23 checks passed, equiv, rtl and ir failed, slack, clocks and electrical open | release-2 |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top FAIL, 23 checks passed, equiv, rtl and ir failed, slack, clocks and electrical open (release-2) | release-3, release-2 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
 | Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS | release-2 |
 | Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | release-2 |
@@ -161,8 +178,12 @@ Open:
   tree is balanced at SS on placement estimates with clock wires taken as
   M5, its leaf nets route on M2 and M3, and on the routes the tiles' clock
   trails the top's by 90.1 ps at SS
-* a release: `signoff run --release` has not run, since the top is not
-  signed off
+* a release: `signoff run --release` passes on the tile (release-3) and has
+  not run on the top, which is not signed off
+* a clean-checkout `make signoff` that completes within one session: at
+  release-3's pace it needs eight hours or more (record release-3)
+* the flow is not repeatable across machines: the tile of release-3 differs
+  from release-2's (setup +9.2 against +16.3 ps) with identical inputs
 * pairs of tiles interleaved quad by quad reach 30.6 pixels per clock, because
   a slot is released only after its sixteenth subblock is read (the
   specification lists the source orders that hold 32)
