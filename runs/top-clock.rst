@@ -304,7 +304,34 @@ clock pins spread 23 ps wider. Traced at SS on the global routes, lane 6's
 valid flops hang on leaf ``clkbuf_leaf_160_clk_core_regs``, fed through one
 balancing buffer, ``clkbuf_balance_390`` (BUFx2), from the 36.5 fF net of
 ``clkbuf_5_22_0_clk_core_regs``; that stage, the wire to the buffer and the
-buffer, takes 168.3 ps, and the flops' clock arrives at 775.9 ps. Setup on
+buffer, takes 168.3 ps, and the flops' clock arrives at 775.9 ps.
+
+That stage was traced once more on top-cts-22's tree, with placement
+estimates and then on a global routing with the route stage's layer
+settings (``set_routing_layers -clock M4-M8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clknet_5_22_0_clk_core_regs`` (a BUFx12 into 8 balancing BUFx2)
+     - Placement estimate
+     - Global routes
+   * - Wire capacitance
+     - 24.2 fF
+     - 32.5 fF
+   * - Slew at ``clkbuf_balance_390/A``, SS
+     - 107.9 ps
+     - 287.6 ps
+   * - Arrival at ``clkbuf_leaf_160_clk_core_regs/Y``, SS
+     - 653.2 ps
+     - 803.8 ps
+
+The global router gave the net 206.9 um of wire, 67.3 um of it on M2 and
+73.0 um on M3, 20.0 um on M4 and 46.7 um on M5, although it clocks no
+register and the clock layer range starts at M4. Why the range does not
+hold on this net was not found. A balancing buffer placed beside its
+node leaves the whole wire from the parent to its input, so one BUFx12
+drives eight such wires over about 75 um. Setup on
 the global routes is also worse;
 its worst path (lane 4's ``out_data[145]`` into the slot ``present`` flags)
 starts with a 130 ps delay cell (``hold17420``, HB4) that the clock-tree
