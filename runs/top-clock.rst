@@ -328,8 +328,30 @@ settings (``set_routing_layers -clock M4-M8``):
 
 The global router gave the net 206.9 um of wire, 67.3 um of it on M2 and
 73.0 um on M3, 20.0 um on M4 and 46.7 um on M5, although it clocks no
-register and the clock layer range starts at M4. Why the range does not
-hold on this net was not found. A balancing buffer placed beside its
+register and the clock layer range starts at M4. Over the whole tree, on
+one more global routing of the same database, the range mostly holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Nets
+     - Wire
+     - On M2 and M3
+   * - driving only buffers
+     - 1,110
+     - 14,664 um
+     - 451 um (3%); 7 nets over 5 um, the worst this one (129.4 of 202.4 um)
+   * - driving a register, clock gate, SRAM or tile
+     - 1,307
+     - 29,732 um
+     - 25,518 um (86%)
+
+Why the range does not hold on those seven nets was not found. The second
+row is as OpenROAD's global router intends (its clock layer range is for
+nets that clock no register, ``GlobalRouter::isNonLeafClock`` in its
+source), so the leaf nets, two thirds of the clock wire, route on M2 and M3
+while the tree is built with every clock wire taken as M5. A balancing buffer placed beside its
 node leaves the whole wire from the parent to its input, so one BUFx12
 drives eight such wires over about 75 um. Setup on
 the global routes is also worse;
