@@ -350,8 +350,9 @@ one more global routing of the same database, the range mostly holds:
 Why the range does not hold on those seven nets was not found. The second
 row is as OpenROAD's global router intends (its clock layer range is for
 nets that clock no register, ``GlobalRouter::isNonLeafClock`` in its
-source), so the leaf nets, two thirds of the clock wire, route on M2 and M3
-while the tree is built with every clock wire taken as M5. A balancing buffer placed beside its
+source), so the leaf nets, two thirds of the clock wire, route on M2 and
+M3. Which resistance the tree's estimates give the leaf nets (the clock
+setting at M5 or the signal setting) was not checked here. A balancing buffer placed beside its
 node leaves the whole wire from the parent to its input, so one BUFx12
 drives eight such wires over about 75 um. Setup on
 the global routes is also worse;
