@@ -12,9 +12,9 @@ The machine of this run is slower than release-2's: the tile took
 95.7 minutes to GDS against 45.7 in release-2, from the same tile inputs,
 and each of the top's stages so far took 1.3 to 2 times as long as in
 top-route-6 (table below). Estimated from these stage times, the whole run
-needs eight hours or more at this pace, longer than a working session, and the top had reached detailed routing, not
-its ECO stage or its sign-off, when this record was written. The figures of
-the top below stop there.
+needs eight hours or more at this pace, longer than a working session, and the top had reached its ECO stage's detailed
+routing, not its sign-off, when this record was written. The figures of
+the top below stop at the ECO stage's repairs.
 
 Tile
 ----
@@ -107,9 +107,12 @@ Top
    * - global routing and two rounds of repair
      - 22 min
      - 11.0 min
-   * - detailed routing, first pass
-     - 46.6 min, 21.3 GB peak
-     - not recorded
+   * - detailed routing
+     - 145.4 min (first pass 46.6 min), 22.3 GB peak, 0 violations
+     - 75.9 min, 21.5 GB peak
+   * - ECO stage, extraction, repair and global routing of the changed nets
+     - 8.8 min after extraction
+     - (no ECO in top-route-6)
 
 Timing on the global routes ahead of detailed routing, from the route stage:
 setup -52.8 ps at SS (TNS -2.05 ns; worst lane 1's header stage
@@ -118,10 +121,37 @@ lane 7's quad inputs, which the stage's last hold repair did not clear
 (release-2 at the same point: -139.8 ps on the reset synchronizer's fanout).
 Global routing had no overflow.
 
+The route stage ended at 19:36 UTC with no router violation. The ECO stage
+then ran for the first time through its repairs on a routed top (the
+RSZ-3006 stop of top-route-9 did not recur; no cell on a clock net was
+resized). Its own lines, on the extracted wires and, for the changed nets,
+placement estimates:
+
+.. code-block:: text
+
+   eco: before, setup at SS: worst -30.0 ps, total -200.7 ps, 28 endpoints failing
+   eco: before, hold at FF: worst -17.9 ps, total -36.7 ps, 7 endpoints failing
+   eco: before, 46 pins over the slew, capacitance or fanout limit
+   eco: 0 cells on clock nets resized by slew repair and given their masters back
+   eco: after setup repair, setup at SS: worst 10.3 ps, total 0.0 ps, 0 endpoints failing
+   eco: after setup repair, 40 pins over the slew, capacitance or fanout limit
+   eco: after hold repair, setup at SS: worst -32.5 ps, total -32.5 ps, 1 endpoints failing
+   eco: after delay pass 2, hold at FF: worst 1.2 ps, total 0.0 ps, 0 endpoints failing
+   eco: 6 delay cells inserted, 0 inputs left without one
+   eco: 59 cells added, 66 resized (44 of them in flavour alone), 0 moved, 7 removed
+   eco: 168 nets to route again
+
+So ahead of its detailed routing the stage leaves one setup endpoint at
+-32.5 ps, which its hold repair caused (setup had met after sizing), and
+40 pins over the slew limit, the worst at the inputs of two hold buffers of
+the route stage (0.407 and 0.404 ns at SS against 0.32 ns); slew repair
+took 6 of 46 away, and why it left the rest was not traced.
+
 Not run
 -------
 
-The top's ECO stage, final stage and GDS, its sign-off, and the own checks
+The ECO stage's detailed routing was running when this record was written.
+The final stage and GDS, the top's sign-off, and the own checks
 (scan shift, flat timing, clock skew, channels, UPF, hand-off views and the
 four-state simulations on the final netlists) had not run when this record
 was written. The top's figures in the README stay those of release-2.

@@ -591,11 +591,11 @@ ideal clocks.
      - top-clock
    * - release-3
      - both
-     - ``make signoff`` from a clean checkout; tile SIGNOFF PASS and release PASS, top in detailed routing when recorded
-     - -52.8 (top, global routes)
-     - -2,045.7 (top, global routes)
-     - -22.6 (top, FF, global routes)
+     - ``make signoff`` from a clean checkout; tile SIGNOFF PASS and release PASS; top routed, ECO routing when recorded
+     - -30.0 (top, extracted, before the ECO)
+     - -200.7 (top, extracted, before the ECO)
+     - -17.9 (top, FF, extracted, before the ECO)
      - 0
-     - n/a
+     - 0
      - n/a
      - release-3

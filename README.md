@@ -56,9 +56,13 @@ the clamp fix and the ECO stage), was started and did not complete within
 its session: on its machine the tile took 95.7 minutes to GDS against 45.7
 in release-2, and each of the top's stages 1.3 to 2 times as long. Its tile
 ends SIGNOFF PASS (26 checks), and `signoff run signoff/fbc_tile.toml
---release` passes on that tile (28 checks, the lock compared). The top had
-reached detailed routing, with setup -52.8 ps and hold -22.6 ps at FF on the
-global routes; its ECO stage, sign-off and the own checks had not run.
+--release` passes on that tile (28 checks, the lock compared). The top
+routed with no router violation (145 minutes of detailed routing), and its
+ECO stage ran its repairs on a routed top for the first time: from setup
+-30.0 ps and hold -17.9 ps at FF on the extracted wires to one setup
+endpoint at -32.5 ps (caused by its hold repair), hold +1.2 ps and 40 pins
+over the slew limit, ahead of routing its 168 changed nets. That routing,
+the top's sign-off and the own checks had not run when this was written.
 Record `runs/release-3.rst`. The top's figures below therefore stay those
 of release-2.
 
@@ -69,8 +73,8 @@ parasitics and routes only what it changed (`flow/top/eco.tcl`). On
 top-route-7's routed database it took setup from -45.8 to +10.1 ps and hold
 at FF from -33.7 to +0.4 ps ahead of its detailed routing, with 681 nets to
 route again. No ECO has yet completed its detailed routing: on top-route-9
-it stopped in its slew repair on a held flop (fixed in commit `8a4ed48`),
-and on release-2's database the second detailed router beside it ran the
+it stopped in its slew repair on a held flop (fixed in commit `8a4ed48`,
+and release-3 passed that point), and on release-2's database the second detailed router beside it ran the
 machine out of memory (record top-route-9). A trial that balanced the
 tree with repeated feeds (top-cts-20) improved the port registers on the
 global routes, but combined with an early reset synchronizer in top-route-8
