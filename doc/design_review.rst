@@ -4,12 +4,20 @@ Bugleweed-FBC design review
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings DR-1 to DR-12 come from the first review and R2-1 to R2-5 from a
-second review of the plan. R3-1 to R3-9 were found later by the project's own
+second review of the plan. R3-1 to R3-12 were found later by the project's own
 simulations and checks and by the runs of the flow. Every fix in the RTL is
 part of the specification, and every fix in the flow is part of its stages.
-Results are those of release-2, in which ``make signoff`` built and checked
-both levels from a clean checkout of commit ``ccf5104``, unless another run is
-given.
+Results are those of the latest run that covers each row. For the tile that
+is release-3, in which ``make signoff`` built and signed off the tile from a
+clean checkout of commit ``8a4ed48``. For the top it is top-route-11 (commit
+``1e4b713``), whose routed database was taken through the final stage, the
+sign-off and the own checks without an ECO, because the committed ECO stage
+stopped on a segmentation fault in OpenROAD. Its sign-off ends SIGNOFF FAIL
+with slack and clocks open. Its bench, coverage and mutant checks pass, and
+so does its gate-level simulation, which runs every bench run on the
+synthesized and the final netlist, when run again with the synthesized
+netlist in place. A row that rests on an older run names it and says what
+has not run on the current database.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +36,9 @@ given.
      - The replay switches to the other slot at a subblock boundary when the
        older slot's next subblock is not complete. The tile keeps one context
        for each slot.
-     - ``fbc_top_tb +test=orders``, Murphi lane model (``make model``)
+     - ``fbc_top_tb +test=orders``, which passes on the RTL and on
+       top-route-11's netlists in its sign-off, and the Murphi lane model
+       (``make model``)
    * - DR-2
      - A credit loop of 18 cycles with ``ENTRIES`` = 4 moves four subblocks in
        18 cycles, 28.4 pixels per clock.
@@ -36,8 +46,10 @@ given.
      - The loop is held to 16 cycles, four in the top and at most twelve in the
        tile. The credit returns at the compactor's last read of the entry.
      - every ``fbc_tile_tb`` run, which fails on a credit later than 12
-       cycles, and ``fbc_top_tb +test=workload`` at the committed
-       ``ENTRIES`` = 4, the smallest accepted value (32.000 pixels per clock)
+       cycles and passes in release-3's sign-off, and ``fbc_top_tb
+       +test=workload`` at the committed ``ENTRIES`` = 4, the smallest
+       accepted value (32.000 pixels per clock), whose goal passes in
+       top-route-11's sign-off
    * - DR-3
      - A subblock that ends mid-beat keeps its entry until later subblocks fill
        the beat. The loop reaches 21 cycles, and if the source pauses the last
@@ -45,7 +57,8 @@ given.
      - major
      - Every subblock starts on a new beat (see R2-1), so its last beat leaves
        with its own strobes and never waits for a later subblock.
-     - ``fbc_tile_tb +test=flat``, ``fbc_tile_tb +test=dr12``
+     - ``fbc_tile_tb +test=flat`` and ``fbc_tile_tb +test=dr12``, both
+       passing in release-3's sign-off
    * - DR-4
      - The field words with eight Y planes make 13 words in one cycle. A
        network built for nine words needs a fifth cycle, 25.6 pixels per clock.
@@ -53,7 +66,7 @@ given.
      - The compactor takes 14 words a cycle into an accumulator of at least 24
        words (raised from 22 by R2-5).
      - ``fbc_tile_tb +test=worst``, and the tile's sign-off timing on
-       release-2 (setup +16.3 ps at SS after extraction, SIGNOFF PASS)
+       release-3 (setup +9.2 ps at SS after extraction, SIGNOFF PASS)
    * - DR-5
      - Tile A is open with 40 quads when ``pwr_sleep_req`` rises, and the next
        quad opens tile B. A drain that refuses new tiles never completes A, so
@@ -61,8 +74,9 @@ given.
      - critical
      - The drain keeps the normal slot rules, and the lanes stop only when every
        slot is empty and all work is out.
-     - ``fbc_top_tb +test=sleep``, ``fbc_top_tb +test=drain_lanes_last``,
-       Murphi lane model
+     - ``fbc_top_tb +test=sleep`` and ``fbc_top_tb +test=drain_lanes_last``,
+       passing on top-route-11's netlists in its sign-off, and the Murphi
+       lane model
    * - DR-6
      - The SoC drops ``pwr_sleep_req`` while ``VDD_SW`` is still falling. The
        sequencer sees ``pwr_good`` high, opens the clamps and unknowns reach the
@@ -71,11 +85,12 @@ given.
      - The acknowledge waits for ``pwr_good`` low, a wake needs a rising edge,
        a fall while awake closes the clamps and sets ``rail_fault``, and a wake
        time-out sets ``wake_timeout``.
-     - ``fbc_top_tb +test=sleep`` (early wake, fall while awake),
-       ``fbc_top_tb +test=regs`` (wake time-out), and the four-state runs
-       ``early_wake``, ``rail_fault`` and ``lost_rail`` of
-       ``scripts/power_sim.sh``, which pass on the RTL and on the final
-       netlists of release-2 (``--netlist``)
+     - ``fbc_top_tb +test=sleep`` (early wake, fall while awake) and
+       ``fbc_top_tb +test=regs`` (wake time-out), passing on top-route-11's
+       netlists in its sign-off, and the four-state runs ``early_wake``,
+       ``rail_fault`` and ``lost_rail`` of ``scripts/power_sim.sh``. These
+       pass on the RTL and on the final netlists of release-2
+       (``--netlist``), and have not run on top-route-11's netlists.
    * - DR-7
      - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
        ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
@@ -85,14 +100,12 @@ given.
      - ``pwr_*`` outputs follow the sequencer through synchronizers that
        ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
        low. The specification states what each reset alone does.
-     - ``fbc_top_tb +test=resets``, and ``scripts/scan_shift.sh``, which
-       shifts through every chain and checks that ``pwr_off_req`` stays low.
-       On release-2 the tile's two chains pass in Verilator and in
-       four-state Icarus. The top's chain trace stopped at the test-mode
-       gates of R3-6. Run again on release-2's netlists with the trace of
-       commit ``7d3da1c``, chains 0 to 13 give wrong bits (see R3-8), while
-       chains 14 to 20 pass and ``pwr_off_req`` stays low in every shift
-       cycle.
+     - ``fbc_top_tb +test=resets``, passing on top-route-11's netlists in
+       its sign-off, and ``scripts/scan_shift.sh``, which shifts through
+       every chain and checks that ``pwr_off_req`` stays low. It passes on
+       top-route-11's final netlists, the tile's and the top's, with all 21
+       chains in Verilator and in four-state Icarus. On release-2's
+       netlists chains 0 to 13 gave wrong bits (see R3-8).
    * - DR-8
      - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
        tag word before the first write lands and drops the first presence bit,
@@ -100,8 +113,9 @@ given.
      - major
      - A header whose set is in the tag pipeline is stalled or given the
        pending tag word.
-     - Murphi header-cache model (``make model``),
-       ``fbc_top_tb +test=hdrcoll``
+     - Murphi header-cache model (``make model``), and
+       ``fbc_top_tb +test=hdrcoll``, passing on top-route-11's netlists in
+       its sign-off
    * - DR-9
      - Top and tile each keep 0.45 ns of a crossing path, 0.90 ns against
        0.863 ns. Both levels pass alone while flat timing fails by 37 ps. The
@@ -111,21 +125,26 @@ given.
        is registered in each spine segment, and the top's tree reaches each
        tile clock pin early by the tile's insertion delay.
      - ``scripts/flat_timing.sh`` and ``scripts/clock_skew.sh``, both
-       failing on release-2. Flat timing passes setup into the tiles
-       (+75.9 ps) and both checks out of them, but misses hold into the tiles
-       by 18.0 ps at FF and setup on the top's own paths by 64.0 ps. The port
-       registers of both levels spread 101.6 ps at SS against 44.4 ps, with
-       the tiles' port registers 90.1 ps behind the top's boundary registers.
+       failing on top-route-11. Every path across the boundary passes flat
+       timing, with setup +32.3 ps into the tiles and +63.6 ps out of them at
+       SS, and hold +2.3 ps into them and +6.6 ps out of them at FF. The top's
+       own paths miss setup by 153.4 ps at SS and hold by 12.6 ps at FF (see
+       R3-12). The port registers of both levels spread 79.1 ps at SS and
+       49.8 ps at FF against 44.4 ps, although the tiles' port registers are
+       only 7.1 ps (SS) and 19.2 ps (FF) behind the top's boundary registers
+       on average (see R3-10 and R3-11).
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
      - minor
      - The estimate is raised to 20,000, with one shared header deserializer
        behind the arbiter.
-     - Counts only, with no test. The tile has 31,260 cells and the top
-       42,002 of its own, so the top is more than twice the raised
-       estimate. The reasons are in the specification,
-       section "Sizes", and in record tile-synth-1.
+     - Counts only, with no test. In release-2 the tile has 31,260 cells
+       and the top 42,002 of its own, so the top is more than twice the
+       raised estimate. The reasons are in the specification, section
+       "Sizes", and in record tile-synth-1. No later record gives the counts.
+       The sign-off ``size`` check passes on release-3's tile and on
+       top-route-11 when run with its synthesized netlist in place.
    * - DR-11
      - The fake SRAM Liberty charges about 6 mW for a regfile at speed, and
        sign-off adds the 3 mW estimate to it. Staging comes to 97 mW instead of
@@ -134,11 +153,11 @@ given.
      - Flow and sign-off read a run-time copy of each SRAM Liberty with its
        internal power removed, and drop figures are marked as estimates.
      - ``scripts/sram_liberty.py`` writes the Liberty copies. The tile's
-       sign-off drop passes (0.34% of VDD). The top's sign-off gives 184.3 mW
-       at SS and a static drop of 1.30, 1.71 and 1.74% on VDD, VDD_SW and VSS
-       against 1.8%. Its ``ir`` check failed only because
-       ``signoff/pending`` still held an entry for the old grid, which has
-       since been removed.
+       sign-off drop passes on release-3 (0.34% of VDD). The top's ``ir`` and
+       ``power`` checks pass on top-route-11, with each tile at its own run's
+       13.4 mW, but its record gives no figures. The last recorded figures
+       are release-2's, an older database: 184.3 mW at SS and a static drop
+       of 1.30, 1.71 and 1.74% on VDD, VDD_SW and VSS against 1.8%.
    * - DR-12
      - A tile that ends in a 7-word partial beat completes it with beat 62, and
        the next incompressible tile's beat 0 follows at once, so a one-beat
@@ -146,7 +165,7 @@ given.
      - minor
      - A one-beat output buffer follows the compactor, inside the 16-cycle
        transit budget.
-     - ``fbc_tile_tb +test=dr12``
+     - ``fbc_tile_tb +test=dr12``, passing in release-3's sign-off
    * - R2-1
      - Two tiles are interleaved, each with a first subblock of 31 words and
        raw subblocks after it. With words packed across subblocks, each raw
@@ -154,7 +173,7 @@ given.
      - major
      - Every subblock starts on a new body beat, and sizes for offsets count
        whole beats. A subblock then takes at most four beats.
-     - ``fbc_tile_tb +test=interleave31``
+     - ``fbc_tile_tb +test=interleave31``, passing in release-3's sign-off
    * - R2-2
      - A tile is drawn again while its slot is still being replayed. Its new
        quads join the old slot and overwrite staged quads that have not been
@@ -163,7 +182,8 @@ given.
      - A slot stops matching once all 64 of its quads are present. A later quad
        with the same coordinates opens the other slot or waits, and the older
        slot is replayed first.
-     - ``fbc_top_tb +test=orders``, Murphi lane model
+     - ``fbc_top_tb +test=orders``, passing on top-route-11's netlists in
+       its sign-off, and the Murphi lane model
    * - R2-3
      - Two headers of one tile finish four cycles apart, one from each slot.
        A single header register loses one of them or stalls the tile while the
@@ -172,7 +192,8 @@ given.
      - Each slot has a finished-header register separate from its running
        context. Completion stalls only when that slot's previous header has
        not been sent.
-     - ``fbc_tile_tb +test=slots``, ``fbc_top_tb +test=hdrcoll``
+     - ``fbc_tile_tb +test=slots``, passing in release-3's sign-off, and
+       ``fbc_top_tb +test=hdrcoll``, passing in top-route-11's
    * - R2-4
      - ``rst_core_n`` is pulsed alone with the rail up. A sequencer that waits
        for a rising edge of ``pwr_good`` never restarts the tiles, and one that
@@ -181,8 +202,10 @@ given.
      - The sequencer resets to a clamped restart state with ``pwr_off_req``
        low. It accepts ``pwr_good`` held high for the settle time without an
        edge, and if ``pwr_good`` falls it stays clamped and starts again.
-     - ``fbc_top_tb +test=resets``, and the four-state run ``core_reset`` of
-       ``scripts/power_sim.sh`` on the RTL and on the final netlists
+     - ``fbc_top_tb +test=resets``, passing in top-route-11's sign-off, and
+       the four-state run ``core_reset`` of ``scripts/power_sim.sh``, which
+       passes on the RTL and on the final netlists of release-2 and has not
+       run on top-route-11's
    * - R2-5
      - A subblock of 10 words, one with constant Y and every plane of Co, Cg
        and A, and one of opaque colour noise. With packing across subblocks
@@ -190,8 +213,8 @@ given.
      - critical
      - The accumulator is built and timed for 24 words. With beat alignment the
        same sequence reaches 23, and it stays a directed test.
-     - ``fbc_tile_tb +test=case5``, and the tile's sign-off timing
-       (setup +16.3 ps at SS)
+     - ``fbc_tile_tb +test=case5``, and the tile's sign-off timing on
+       release-3 (setup +9.2 ps at SS)
    * - R3-1
      - Found by the four-state simulation. ``pwr_good`` falls while the tiles
        are awake and their outputs become unknown at once. The fall passes a
@@ -205,7 +228,8 @@ given.
        because it would put an unbounded asynchronous path into every clamp
        and the always-on flops behind it.
      - four-state run ``rail_fault`` of ``scripts/power_sim.sh`` with the
-       eight-cycle lead, on the RTL and on the final netlists. On the RTL it
+       eight-cycle lead, passing on the RTL and on the final netlists of
+       release-2. It has not run on top-route-11's netlists. On the RTL it
        fails with ``+fault_lead=3``.
    * - R3-2
      - Found on the global routes of run top-route-4. The power sequencer's
@@ -219,9 +243,12 @@ given.
        cycle later, so every ready stays low four cycles instead of three
        when a quad taken before the close reopens the lanes.
      - ``fbc_top_tb +test=drain_lanes_last`` (a lane as the last to empty,
-       the four-cycle window and a quad offered too late),
-       ``fbc_top_tb +test=sleep``, and the top's sign-off timing, in which the
-       counter (``u_pwr_seq.count``) has +44.0 ps of setup at SS
+       the four-cycle window and a quad offered too late) and
+       ``fbc_top_tb +test=sleep``, both passing in top-route-11's sign-off,
+       and the top's sign-off timing. The counter (``u_pwr_seq.count``) had
+       +44.0 ps of setup at SS on release-2. No later record gives its slack,
+       and the worst setup paths of top-route-11 are the quad inputs of lanes
+       4 and 5.
    * - R3-3
      - Found by ``scripts/check_upf.py`` on top-route-5. Nine of the 1,648
        tile outputs passed an always-on buffer ahead of their clamp (two scan
@@ -233,7 +260,7 @@ given.
        pin swaps, which would move a clamp's input net.
      - ``scripts/check_upf.py`` (``make upf-check``), which passes on
        release-2 with all 1,648 outputs reaching the top through their
-       clamps alone
+       clamps alone. It has not run on top-route-11.
    * - R3-4
      - Found at the top's clock tree. Synthesis merged the eight lanes' clamp
        enable flops into one, which drove the clamps of every tile across the
@@ -243,10 +270,12 @@ given.
        global placement and stitches the seven copies into the top's scan
        chains.
      - ``scripts/check_upf.py``, which passes on release-2 with each lane's
-       clamps on their own enable flop, and the top's sign-off timing, whose
-       worst path from a clamp enable has +31.2 ps of setup at SS. The top's
-       equivalence and RTL checks and ``scripts/scan_shift.sh`` fail on
-       release-2 because of the copies (see R3-8).
+       clamps on their own enable flop and has not run on top-route-11. The
+       top's sign-off timing gave +31.2 ps of setup at SS on the worst path
+       from a clamp enable in release-2, and no later record gives it. With
+       the fix of R3-8, the top's RTL check and ``scripts/scan_shift.sh``
+       pass on top-route-11, and so does its equivalence check when run with
+       the synthesized netlist in place.
    * - R3-5
      - Found while measuring source orders on the top bench. Two tiles
        interleaved quad by quad on a lane arrive together and share the
@@ -272,7 +301,7 @@ given.
        The specification lists this RTL change in section "RTL freeze".
      - ``scripts/power_sim.sh --netlist`` (``make power-sim-netlist``), which
        passes its six runs on release-2 with no bit masked. It failed all six
-       on top-route-6.
+       on top-route-6 and has not run on top-route-11.
    * - R3-7
      - Found by comparing the flow's report of top-route-7 with timing on
        its extracted wires (record top-ir-1). The port budgets count from the
@@ -287,10 +316,14 @@ given.
      - The route stage reads the constraints again after global routing, on
        its parasitics, and the final stage after extraction (commit
        ``ccf5104``).
-     - Release-2, the first run with the fix. The flow's final report gives
-       setup -61.0 ps, output setup -43.0 ps and hold -12.4 ps at FF on the
-       same worst paths as the top's sign-off, which gives -61.0, -40.3 and
-       -13.5 ps. No check compares the two.
+     - The ECO stage's reading before repair on top-route-11, setup
+       -144.2 ps at SS and hold -12.6 ps at FF, against the sign-off's
+       -143.8 and -12.6 ps on the same database and the same worst setup
+       path. No check compares the two. Flat timing took its budget
+       reference from a tile register on top-route-10, which started its
+       input delays about 100 ps late. With the tiles on the top's clock in
+       top-route-11, flat timing and the sign-off agree within 10 ps on the
+       top's own paths (-153.4 against -143.8 ps).
    * - R3-8
      - Found on release-2 by the top's sign-off equivalence and RTL checks and
        by the scan shift. Global placement copies each lane's clamp pass gate
@@ -306,10 +339,11 @@ given.
        through buffers to the merged flop and keeps the original gate's net on
        the other. Placement stops with an error unless exactly one input leads
        back (commit ``2967a55``).
-     - The error stop in global placement, checked on release-2's pin
-       database, where lanes 0, 3 and 6 get their enable and the buffered
-       ``test_mode`` net. No routed run has used the fix yet, so the
-       equivalence checks and the scan shift have not passed with it.
+     - The error stop in global placement, and the top's equivalence and RTL
+       checks and ``scripts/scan_shift.sh``. On top-route-11 the RTL check
+       and the scan shift pass, and the equivalence check passes when run
+       with the synthesized netlist in place. They first passed on the
+       flavour-only variant of top-route-10.
    * - R3-9
      - Found by the top's sign-off timing on release-2. The core reset
        synchronizer reaches every flop of the core clock through a buffer
@@ -319,8 +353,61 @@ given.
        94 ps after that capture flop, and the route stage measured -139.8 ps
        there before detailed routing.
      - major
-     - Open, and listed in ``signoff/pending``. Balancing the synchronizer's
-       clock group early was tried in top-route-8 together with repeated
-       balancing feeds. That run did not converge and was stopped, so neither
-       change was kept, and which of them caused it was not separated.
-     - The top's sign-off timing, open on release-2 at -61.0 ps
+     - None kept. Balancing the synchronizer's clock group early was tried in
+       top-route-8 together with repeated balancing feeds. That run did not
+       converge and was stopped, so neither change was kept, and which of
+       them caused it was not separated. No record since release-2 names the
+       path as a worst path, and ``signoff/pending`` no longer lists it.
+     - The top's sign-off timing, open on release-2 at -61.0 ps. On the
+       global routes of release-3 the worst setup path lay in the header
+       stage, and on top-route-11 the worst setup paths are the quad inputs
+       of lanes 4 and 5. No later record gives this path's slack.
+   * - R3-10
+     - Found by flat timing and the clock check across both levels on
+       top-route-10. The tiles' port registers were clocked 108.6 ps after
+       the top's boundary registers at SS. The tiles were 44 ps late on the
+       placement estimates already, because the balancing aimed at the 90th
+       percentile of its groups. The register tree then routed 39.4 ps
+       faster than estimated while the trunk did not, and the smallest tile
+       clock gate slowed the tile's tree by about 20 ps beyond its view. Flat
+       timing took its budget reference from a tile register and read the
+       top's own paths 95 ps worse than the sign-off.
+     - major
+     - Each tile clock gate is an ICGx5. The balancing counts a tile at its
+       pin plus its view's insertion delay plus 45 ps, and aims the groups at
+       the latest tile where that is later than their 90th percentile
+       (commits ``9bd4b7b`` to ``1e4b713``).
+     - ``scripts/clock_skew.sh`` and ``scripts/flat_timing.sh`` on
+       top-route-11. The tiles' port registers are 7.1 ps (SS) and 19.2 ps
+       (FF) behind the top's boundary registers on average, hold into the
+       tiles is met (+2.3 ps at FF), and flat timing agrees with the
+       sign-off within 10 ps on the top's own paths. Both checks still fail,
+       on R3-11 and R3-12.
+   * - R3-11
+     - Found on top-route-11. Long clock nets route far slower than their
+       placement estimates (the trunk's root net 39.2 ps on the estimates and
+       120.3 ps on the global routes), so the tree balanced on the estimates
+       parts on the routes. The top's boundary registers spread 126.8 ps at
+       SS, and the tiles of lanes 4 to 7 are clocked after those of lanes 0
+       to 3.
+     - major
+     - Open, and listed in ``signoff/pending``. The next change is to route
+       the tree's long nets on the layers that it is timed with, or to
+       repeat them, ahead of the balancing.
+     - The sign-off ``clocks`` check, open on top-route-11: port registers
+       87.4 ps from their mean at SS against 44.4 ps, and clock slew 80.3 ps
+       at TT on 24 pins against 60 ps. ``scripts/clock_skew.sh``, failing on
+       top-route-11 at 79.1 ps (SS) and 49.8 ps (FF).
+   * - R3-12
+     - Found on top-route-11. The quad inputs of lanes 4 and 5 miss setup by
+       143.8 ps at SS on 294 endpoints. The worst port (``quad5_data[95]``)
+       drives 27.6 fF to its first hold cell, which the route stage moved
+       beside its load, so that cell sees a 250 ps edge and takes 188 ps.
+     - major
+     - Open, and listed in ``signoff/pending``. The committed ECO stage's
+       flavour swaps took setup to -28.2 ps, and its sizing repair then
+       stopped on a segmentation fault in OpenROAD's global router callback,
+       so the committed flow has no ECO database.
+     - The top's sign-off timing, open on top-route-11 without an ECO at
+       -143.8 ps, with output setup -79.9 ps at ``body4_addr`` and hold
+       -12.6 ps at FF

@@ -12,27 +12,43 @@ chip. Port behaviour, registers and the encoded format are in the
 specification*.
 
 Every figure below names the run that measured it. Records of the runs are
-kept with the project, and ``record release-2`` refers to the record of that
-name. In release-2, ``make signoff`` built both levels from a clean checkout
-of commit ``ccf5104``, and its ``make handoff`` wrote the views that you
-receive from that run's routed tile and top. The views and these figures
-therefore agree until either level is routed again. A figure taken from the
-views themselves is marked ``make handoff``.
+kept with the project, and ``record top-route-11`` refers to the record of
+that name. The tile's figures come from release-3, in which ``make signoff``
+built the tile from a clean checkout of commit ``8a4ed48`` and signed it off.
+The top's figures come from top-route-11 (commit ``1e4b713``), the latest
+routed database of the top, which was taken through the final stage and the
+sign-off without an ECO. Where no later run measured a figure, it comes from
+release-2 (commit ``ccf5104``) or an earlier run, and the row says that the
+database is not the current one.
+
+``make handoff`` last ran in release-2 and wrote the views from that run's
+tile and top. Both levels have been routed again since, so the views that you
+receive do not match the current tile or top. A figure taken from the views
+themselves is marked ``make handoff`` and belongs to release-2.
 
 Status
 ------
 
-The tile is signed off. Its sign-off in release-2 ends SIGNOFF PASS in the
-``func``, ``sleep`` and ``shift`` modes.
+The tile is signed off. Release-3 ends SIGNOFF PASS in the ``func``,
+``sleep`` and ``shift`` modes (26 checks), and ``signoff run --release``
+passes on it (28 checks).
 
-The top is not signed off. Release-2 routed it to GDS with no violation left
-by the router, and its sign-off ends SIGNOFF FAIL with 23 checks passed. The
-equivalence and RTL checks fail on the clamp copies described in section
-"Known limits". The drop passes on every rail, and the ``ir`` check failed
-only because ``signoff/pending`` still held an entry for the earlier grid.
-Slack, clocks and electrical are open. Of the project's own checks, the scan
-shift, flat timing and the clock check across both levels fail. The project
-README lists what is open and the next step for each. In short:
+The top is not signed off. In top-route-11 it was routed with no violation
+left by the router. The committed ECO stage then took setup at SS to -28.2 ps
+by flavour swaps, and its sizing repair stopped on a segmentation fault in
+OpenROAD's global router callback, so the committed flow has no final database
+of the top. The routed database was instead taken as the ECO's output, through
+the final stage, the GDS and the sign-off in a scratch folder, with
+release-3's tile in place. That sign-off ends SIGNOFF FAIL with 23 checks
+passed and with slack and clocks open. The ``equiv``, ``gatesim`` and ``size``
+checks failed only because the folder held no synthesized netlist, and pass
+when run again with it. The ``electrical`` check failed only on a pending row
+with nothing left under it, because no pin is over the slew, capacitance or
+fanout limit. The ``record`` check compares against release-2's recorded
+figures. The drop, power, DRC, LVS and RTL checks pass. Of the project's own
+checks, the scan shift passes on this database, and flat timing and the clock
+check across both levels fail. The open items, as ``signoff/pending`` lists
+them:
 
 .. list-table::
    :header-rows: 1
@@ -42,57 +58,50 @@ README lists what is open and the next step for each. In short:
      - Limit
      - Run
    * - setup at SS, own paths of the top
-     - -61.0 ps, 15 endpoints (the core reset synchronizer into lane 0's
-       empty flag)
+     - -143.8 ps, 294 endpoints (the quad inputs of lanes 4 and 5)
      - 0
-     - release-2
+     - top-route-11, no ECO
    * - output setup at SS
-     - -40.3 ps, 67 endpoints (``body4_data``)
+     - -79.9 ps, 57 endpoints (``body4_addr``)
      - 0
-     - release-2
-   * - hold at FF
-     - -13.5 ps, 44 endpoints (``hdr_ready`` into the header queue)
+     - top-route-11, no ECO
+   * - hold at FF and at SS
+     - -12.6 ps at FF (lane 6's staging SRAM write data), -0.4 ps at SS
      - 0
-     - release-2
-   * - output setup, and hold at FF, in ``sleep``
-     - -37.5 ps on 48 endpoints, and -12.6 ps on 37
-     - 0
-     - release-2
-   * - clock slew at TT
-     - 99.7 ps on 24 pins (lane 6's quad slice)
-     - 60 ps
-     - release-2
+     - top-route-11, no ECO
    * - port registers against their mean at SS, TT and FF
-     - 60.4, 55.4 and 51.2 ps (21 of 4,549, the header queue)
+     - 87.4, 76.5 and 67.1 ps (659 of 4,549 over at SS, lane 5's quad pin
+       registers the latest)
      - 44.4 ps
-     - release-2
-   * - slew
-     - 0.365 ns on 10 pins at SS, 0.333 ns on 18 pins at FF
-     - 0.32 ns
-     - release-2
-   * - routed netlist against the synthesized netlist and the RTL
-     - 2,681 and 3,547 registers' next states differ, and 1,169 outputs
-       differ from the RTL
-     - none differ
-     - release-2
-   * - scan shift (``make scan-shift``)
-     - 231 to 290 wrong bits on each of chains 0 to 13
-     - none wrong
-     - release-2's netlists, chain trace of commit ``7d3da1c``
+     - top-route-11, no ECO
+   * - clock slew at TT
+     - 80.3 ps on 24 pins (lane 6's quad slice)
+     - 60 ps
+     - top-route-11, no ECO
    * - flat timing with every tile in place, setup at SS and hold at FF
-     - -64.0 ps on the top's own paths, hold into the tiles -18.0 ps
+       (``make flat-timing``)
+     - -153.4 and -12.6 ps on the top's own paths
      - 0
-     - release-2 (``make flat-timing``)
+     - top-route-11, no ECO
    * - port registers of both levels together against their mean, SS and FF
        (``make clock-skew``)
-     - 101.6 and 57.5 ps
+     - 79.1 and 49.8 ps
      - 44.4 ps
-     - release-2
+     - top-route-11, no ECO
 
-The project's UPF check (``make upf-check``) passes on release-2, with all
-1,648 tile outputs clamped, and so does the four-state power simulation on the
-final netlists (``make power-sim-netlist``) in all six runs. Expect the top's
-views to change when the open checks are closed.
+The quad inputs miss setup because the route stage's hold cells sit beside
+their loads, far from the port, and take their input at a 250 ps edge. The
+clock items come from long clock nets that route far slower than their
+placement estimates, so a tree balanced on the estimates parts on the routes.
+Flat timing passes across the boundary, with setup into the tiles +32.3 ps
+and out of them +63.6 ps at SS, and hold into the tiles +2.3 ps and out of
+them +6.6 ps at FF (record top-route-11).
+
+The project's UPF check (``make upf-check``) and the four-state power
+simulation on the final netlists (``make power-sim-netlist``) were last run
+on release-2. Both pass there, with all 1,648 tile outputs clamped and all six
+runs passing. Neither has run on top-route-11. Expect the top's views to
+change when the open items are closed.
 
 Outline and layers
 ------------------
@@ -105,7 +114,8 @@ Outline and layers
      - Run
    * - top outline
      - 618.084 x 192.780 um
-     - top-place-1, unchanged in release-2
+     - top-place-1, unchanged in release-2 (119,154 um2) and rebuilt from
+       the same inputs in top-route-11
    * - spine height, across the die
      - 50.76 um
      - top-place-1
@@ -117,10 +127,10 @@ Outline and layers
      - top-place-1
    * - channels between the tiles of a row
      - 10.908 um at the widest, no cell
-     - release-2 (``make fbc_top-channels``)
+     - release-2 (``make fbc_top-channels``), not run on top-route-11
    * - tile outline
      - 137.70 x 68.85 um
-     - tile-place-1
+     - tile-place-1, unchanged in release-2 (9,480.65 um2)
 
 Four columns of two tiles straddle the spine, so the die holds a north row and
 a south row of four tiles. North tiles are placed R0 and south tiles MX. The
@@ -223,13 +233,17 @@ registers, not from the clock pin. The constraints take that arrival with
 registers at that arrival, or time against the Liberty views, whose arcs
 include the insertion delay from ``clk_core`` and ``clk_reg``. The views also
 give each clock pin's shortest and longest tree as ``min_clock_tree_path`` and
-``max_clock_tree_path``.
+``max_clock_tree_path``. They are release-2's views (section "Hand-off
+views").
 
 Inside the block the top's tree reaches each tile's clock pin earlier by the
 tile's own insertion delay, so that the tile's registers and the top's
 registers meet at the same mean. The clock-tree stage balances the tree on
-placement estimates at SS. The routed tree on extracted wires, with the
-constraints' derate, is in the views. The recorded arrivals:
+placement estimates at SS. Since top-route-11 it counts a tile at its pin
+plus its view's insertion delay plus 45 ps, because the top's register tree
+routed faster than its estimate while the trunk to the tile clock gates did
+not (record top-route-11). The recorded arrivals, at SS where the row names
+no corner:
 
 .. list-table::
    :header-rows: 1
@@ -237,42 +251,58 @@ constraints' derate, is in the views. The recorded arrivals:
    * - Figure
      - Value
      - Run
-   * - tile clock pins, SS, placement estimates
-     - 411.4 to 413.0 ps
-     - release-2
-   * - mean arrival at the top's core-clock flops, SS, placement estimates
-     - 670.4 ps
-     - release-2
-   * - balancing groups, a tile counted at its pin plus its own tree, SS,
-       placement estimates
-     - 1,228 groups from 651.3 to 709.5 ps
-     - release-2
+   * - lane 0's tile clock pin, placement estimates
+     - 402.5 ps, with its registers at 700.5 ps
+     - top-route-11
+   * - mean arrival at the top's core-clock flops, placement estimates
+     - 736.6 ps over 11,724 flops
+     - top-route-11
+   * - balancing groups, a tile counted at its pin plus its own tree plus
+       45 ps, placement estimates
+     - 1,230 groups from 715.8 to 758.0 ps
+     - top-route-11
+   * - mean arrival at the top's core-clock flops, extracted wires
+     - 706.9 ps
+     - top-route-11
+   * - tile clock pins, extracted wires
+     - 399.1 to 401.2 ps for lanes 0 to 3, 439.5 to 442.0 ps for lanes 4
+       to 7
+     - top-route-11
+   * - the top's latest port register, extracted wires
+     - 751.8 ps (lane 5's quad pin register), against 664.4 ps for the mean
+       of the port registers
+     - top-route-11, sign-off
+   * - the top's boundary registers in flat timing
+     - 620.5 to 747.3 ps
+     - top-route-11 (``make clock-skew``)
+   * - the tile's port registers against the top's boundary registers, SS
+       and FF
+     - mean +7.1 and +19.2 ps (the tile later), worst pair 98.5 and 81.2 ps
+     - top-route-11 (``make clock-skew``)
+   * - the tile's port registers against the tile's mean
+     - 15.9 ps
+     - release-3
+   * - mean arrival at the top's core-clock flops on the routes, TT and FF
+     - 418.9 and 328.1 ps
+     - release-2, not the current database
    * - shortest and longest tree from ``clk_core``, rising edge, SS, TT and
        FF
      - 458.5 and 340.5 ps, 332.1 and 266.1 ps, 255.5 and 220.0 ps (see
        section "Known limits")
-     - release-2, ``make handoff``
+     - release-2, ``make handoff``, not the current database
    * - shortest and longest tree from ``clk_reg``, rising edge, SS, TT and
        FF
      - 65.6 and 72.9 ps, 46.9 and 52.1 ps, 35.9 and 40.2 ps
-     - release-2, ``make handoff``
+     - release-2, ``make handoff``, not the current database
    * - shortest and longest tree inside the tile from ``clk``, rising edge,
        SS
      - 235.4 and 296.5 ps
-     - release-2, ``make handoff``
-   * - mean arrival at the top's core-clock flops on the routes, SS, TT
-       and FF
-     - 575.7, 418.9 and 328.1 ps
-     - release-2
-   * - the top's latest port register, SS
-     - 636.1 ps (the header queue's read register)
-     - release-2
-   * - the tile's port registers against the top's boundary registers, SS
-     - mean +90.1 ps (the tile later), worst pair 146.7 ps
-     - release-2 (``make clock-skew``)
-   * - the tile's port registers against the tile's mean, SS
-     - 14.0 ps
-     - release-2
+     - release-2's tile, ``make handoff``, not the current tile
+
+The tile clock pins of lanes 4 to 7 trail those of lanes 0 to 3 because the
+trunk's root net routes its east branch far slower than its estimate. No run
+since release-2 has recorded the arrivals at TT and FF or written the views,
+so those rows describe an older database than top-route-11.
 
 The spread of the port registers against their mean, for the top alone and
 for both levels together, is in section "Status".
@@ -316,13 +346,14 @@ The budgets at the top's ports are these. Every input is driven by
      - n/a
    * - ``scan_in[19:0]``, ``scan_out[19:0]``, ``scan_en``, ``test_mode``
      - ``core_clk``
-     - 0.444 ns, and two cycles from ``scan_in`` and to ``scan_out`` in
-       ``func``
+     - 0.444 ns, and two cycles from ``scan_in`` and to
+       ``scan_out[19:16]`` in ``func``, where ``test_mode`` holds
+       ``scan_out[15:0]`` low
      - n/a
      - 10 fF on ``scan_out``
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``reg_clk``
-     - 2.0 ns
+     - 2.0 ns, and two cycles in ``func``
      - n/a
      - 10 fF on ``scan_out[20]``
 
@@ -335,10 +366,13 @@ The block has 21 scan chains. Chain ``2t + c`` is chain c of tile t, chains 16
 to 19 are the top's on ``core_clk`` and chain 20 is the top's on ``reg_clk``,
 so no chain crosses the power boundary or a clock domain. Every scan flop has
 only an inverted output, so a chain with an odd number of flops delivers its
-bits inverted. The tile's chains hold 3,665 and 3,664 flops (release-2).
+bits inverted. The tile's chains hold 3,665 and 3,664 flops on the netlist
+of tile-route-7 (record tile-route-4). No later record gives the lengths.
 Hold ``test_mode`` high in scan shift. It opens the clamps for the tile
-chains and keeps ``pwr_off_req`` low. In release-2's netlist the clamps of
-lanes 0 to 6 do not open this way (section "Known limits").
+chains and keeps ``pwr_off_req`` low. The scan shift passes through all 21
+chains on top-route-11's final netlist. In release-2's netlists, which the
+hand-off views hold, the clamps of lanes 0 to 6 do not open this way
+(section "Known limits").
 
 Power
 -----
@@ -404,16 +438,18 @@ It is the workload of every power and drop figure below.
      - Run
    * - the whole block at SS, every tile and SRAM included
      - 184.3 mW
-     - release-2
+     - release-2, not the current database
    * - one tile at SS
      - 13.40 mW
-     - release-2
+     - release-3
    * - SRAMs, estimate for drop analysis
      - 3 mW a regfile (16), 4 mW the header data SRAM, 1 mW the tag SRAM
      - *Bugleweed-FBC specification*, section "Power domains and supply"
 
 The block's figure counts each tile with the power of its own sign-off run and
-each SRAM with its estimate, so it is an estimate too.
+each SRAM with its estimate, so it is an estimate too. The ``power`` check
+passes on top-route-11, with each tile counted at its own run's 13.4 mW, but
+its record gives no total for the block.
 
 The static drop limit is 3% at 1.25 times peak-load power, which is 2.4% at
 peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
@@ -428,18 +464,20 @@ peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
    * - tile, VDD and VSS
      - 0.34% and 0.26%
      - 0.6%
-     - release-2
+     - release-3
    * - top, VDD, VDD_SW and VSS
      - 1.30%, 1.71% and 1.74%
      - 1.8%
-     - release-2
+     - release-2, not the current database
    * - both levels added, VDD_SW and VSS
      - 2.05% and 2.00%
      - 2.4%
-     - release-2
+     - release-2's top with the tile's drops, which release-3 repeats
 
-Release-2 was built with the bump map above and the committed grid, so the
-views, the bump map and these drops belong together.
+The ``ir`` check passes on every rail of top-route-11 (3 of 3 items, within
+1.8%), but its record gives no drop figures, so the top's figures above stay
+those of release-2. The bump map and the grid have not changed since
+release-2, and top-route-11 was built with both.
 
 Power handshake
 ---------------
@@ -457,10 +495,12 @@ The cycle counts below are those of the *Bugleweed-FBC interface*, section
 itself, so every ``quadL_ready`` falls at most four cycles after the drain
 condition holds, and a cancelled drain holds every ready low for four cycles.
 The top bench's ``sleep`` and ``drain_lanes_last`` runs check both counts.
-They pass on the RTL, and on the final netlist of release-2 in the sign-off
-gate-level simulation. No run record gives the counts at the top's ports with
-routed delays. The four-state power simulation passes its six runs on the RTL
-and on the final netlists of release-2.
+They pass on the RTL, and on the synthesized and final netlists of
+top-route-11 in the sign-off gate-level simulation (20 items, run again with
+the synthesized netlist in place). No run record gives the counts at the top's
+ports with routed delays. The four-state power simulation passes its six runs
+on the RTL and on the final netlists of release-2, and has not run on
+top-route-11's.
 
 Power-down
 ~~~~~~~~~~
@@ -596,11 +636,26 @@ SS, TT and FF. No slow or fast RC corner exists to hand over. The ``sleep``
 mode of the top is its own file read ahead of the functional one
 (``fbc_top_sleep.sdc`` then ``fbc_top_func.sdc``).
 
+The views were last written in release-2, from that run's tile and top. The
+tile has since been rebuilt in release-3, whose tile views top-route-11's
+sign-off read, and the top was routed again in top-route-11. No ``make
+handoff`` has run on either. The final database of top-route-11 lies in a
+scratch folder, because the committed ECO stage stopped before it wrote its
+output. The functional constraints have also changed since release-2, so
+that the multicycle to the scan outputs covers ``scan_out[20:16]`` alone
+(commit ``43d8a37``), and a new ``make handoff`` copies them as committed.
+
 Known limits
 ------------
 
 * The top is not signed off (section "Status"). Its timing views are written
-  from release-2, a database with negative setup and hold slack.
+  from release-2, a database with negative setup and hold slack, and no view
+  has been written from top-route-11.
+* The committed ECO stage does not complete on top-route-11. After its
+  flavour swaps its sizing repair stops on a segmentation fault in
+  OpenROAD's global router callback, as in top-eco-4. The top's sign-off
+  figures are therefore those of the routed database without an ECO, not of
+  the committed flow.
 * In the top's views of release-2 the longest tree from ``clk_core`` is
   shorter than the shortest at every corner (340.5 against 458.5 ps at SS),
   which no tree can give. The cause has not been traced. Take the arrival at
@@ -616,9 +671,11 @@ Known limits
   test mode the clamps of lanes 0 to 6 follow their enable flops instead of
   opening. Functional behaviour is as in the RTL, but the top's equivalence
   and RTL checks fail, and the scan shift gives wrong bits on chains 0 to 13.
-  Do not use release-2's netlists for test-mode work such as pattern
-  generation or scan simulation. The flow is fixed (commit ``2967a55``), and
-  no routed run has used the fix yet.
+  Do not use release-2's netlists, which are the hand-off netlists, for
+  test-mode work such as pattern generation or scan simulation. The flow is
+  fixed (commit ``2967a55``). On top-route-11 the RTL check passes, the
+  equivalence check passes when run with the synthesized netlist in place,
+  and the scan shift passes through all 21 chains.
 * A source that interleaves pairs of tiles quad by quad does not hold 32
   pixels per clock, because a slot is released only after its sixteenth
   subblock is read. In subblock order such a pair reaches 30.567 pixels per
@@ -642,12 +699,17 @@ Known limits
   place in the repository. Point it at the hand-off copy. No tool in this flow
   reads the UPF. The four-state power simulation checks the behaviour that it
   describes.
-* Release-2 ran ``make signoff`` from a clean checkout in 3 hours 6 minutes.
-  The tile ended SIGNOFF PASS and the top SIGNOFF FAIL, with ``equiv``,
-  ``rtl`` and ``ir`` failed and ``slack``, ``clocks`` and ``electrical``
-  open. Scan shift, flat timing and the clock check across both levels
-  failed, and the UPF check, the channel check, both power simulations and
-  ``make handoff`` passed. ``signoff run --release`` was not run, since the
-  top is not signed off.
+* Release-3 ran ``make signoff`` from a clean checkout of commit
+  ``8a4ed48``. The tile ended SIGNOFF PASS, and ``signoff run --release``
+  passed on it. The top had reached its ECO stage's detailed routing when the
+  run was recorded, and at that pace the whole run needs eight hours or more,
+  so the top's sign-off and the own checks did not run in release-3.
+  Release-2, the last clean-checkout run whose top reached its sign-off,
+  took 3 hours 6 minutes. ``signoff run --release`` has not run on the top,
+  since the top is not signed off.
+* The flow is not repeatable across machines. Release-3's tile differs from
+  release-2's with the same inputs (setup +9.2 against +16.3 ps at SS, 67 um
+  of wire), so release-2's tile views in the hand-off do not describe
+  release-3's tile exactly.
 * The top's views have not been compared with the flat timing, and the
   project's own timing checks run at SS and FF only.
