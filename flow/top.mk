@@ -79,7 +79,7 @@ fbc_top-final: build/fbc_top/6_final.odb
 fbc_top-gds: build/fbc_top/6_final.gds
 
 build/fbc_top/cts.stamp: build/fbc_top/3_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/cts.tcl flow/top/balance.tcl flow/top/spine.tcl flow/top/tile_clocks.tcl $(top_common) $(tile_timing)
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/cts.tcl flow/top/balance.tcl flow/top/spine.tcl flow/top/tile_clocks.tcl flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/4_cts.odb: build/fbc_top/cts.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/cts.tcl 2>&1 | tee $(top_logs)/4_cts.log

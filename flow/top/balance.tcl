@@ -81,7 +81,33 @@ puts "balance: $removed delay buffers of the tree builder taken out"
 # buffer. The balancing below delays the trunk at its root, which all tiles
 # share.
 set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-proc build_trunk {gates input level} {
+
+# Repeat each trunk branch longer than a segment along its line. The root
+# net's branches of 148 um each routed at 120 ps against 39 ps estimated on
+# top-route-11's global routes, with a 293 ps edge at the east half's buffer,
+# and the east tiles were clocked 38 ps after the west ones.
+set trunk_segment_um 75.0
+proc trunk_feed {input from_x from_y to_x to_y} {
+  set block [ord::get_db_block]
+  set length [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set repeaters [expr {int(ceil($length / $::trunk_segment_um)) - 1}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set number [incr ::trunk_repeat_count]
+    set repeater [odb::dbInst_create $block $::trunk_buffer clkbuf_trunk_repeat_$number]
+    set net [odb::dbNet_create $block clknet_trunk_repeat_$number]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $net
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    $repeater setLocation [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
+      [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    $repeater setPlacementStatus PLACED
+    set input $net
+  }
+  return $input
+}
+
+proc build_trunk {gates input from_x from_y} {
   set block [ord::get_db_block]
   set sum_x 0
   set sum_y 0
@@ -90,22 +116,26 @@ proc build_trunk {gates input level} {
     incr sum_x $x
     incr sum_y $y
   }
+  set x [expr {$sum_x / [llength $gates]}]
+  set y [expr {$sum_y / [llength $gates]}]
+  set input [trunk_feed $input $from_x $from_y $x $y]
   set name clkbuf_trunk_[incr ::trunk_count]
   set buffer [odb::dbInst_create $block $::trunk_buffer $name]
   set net [odb::dbNet_create $block clknet_trunk_$::trunk_count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {[llength $gates] <= 2} {
     foreach gate $gates {
-      [$gate findITerm CLK] connect $net
+      lassign [$gate getLocation] gate_x gate_y
+      [$gate findITerm CLK] connect [trunk_feed $net $x $y $gate_x $gate_y]
     }
   } else {
     set half [expr {[llength $gates] / 2}]
-    build_trunk [lrange $gates 0 [expr {$half - 1}]] $net [expr {$level + 1}]
-    build_trunk [lrange $gates $half end] $net [expr {$level + 1}]
+    build_trunk [lrange $gates 0 [expr {$half - 1}]] $net $x $y
+    build_trunk [lrange $gates $half end] $net $x $y
   }
 }
 set tile_gates {}
@@ -119,8 +149,12 @@ if {[llength $tile_gates] != 8} {
 }
 set tile_gates [lmap pair [lsort -integer -index 0 $tile_gates] {lindex $pair 1}]
 set trunk_count 0
-build_trunk $tile_gates [[[ord::get_db_block] findBTerm clk_core] getNet] 0
-puts "balance: $trunk_count trunk buffers feed the [llength $tile_gates] tile clock gates"
+set trunk_repeat_count 0
+set clock_port [[ord::get_db_block] findBTerm clk_core]
+set port_box [$clock_port getBBox]
+build_trunk $tile_gates [$clock_port getNet] [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+puts "balance: $trunk_count trunk buffers and $trunk_repeat_count repeaters feed the [llength $tile_gates] tile clock gates"
 
 # Give each tile clock gate the strongest drive of its kind. The smallest
 # gate took 74 ps with a 130 ps edge into the tile's 8 fF clock pin at SS,

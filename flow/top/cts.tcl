@@ -5,6 +5,7 @@ source flow/kit.tcl
 source flow/load.tcl
 source flow/top/spine.tcl
 source flow/top/tile_clocks.tcl
+source flow/top/timing_fixes.tcl
 set out $::env(OUT_DIR)
 
 # Read the placed top with the slow and the fast corner. The tile has a view
@@ -279,6 +280,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 set_wire_rc -clock -layer M5
+
+# Repeat the tree's long wires ahead of balancing. Nets of 100 to 210 um
+# routed up to three times slower than estimated on top-route-11's global
+# routes (clknet_1_1_2_clk_core 31.6 to 90.9 ps, clknet_leaf_12_clk_core
+# 20.1 to 52.4 ps), while short nets kept close to their estimates.
+set clock_wire_um 70
+repair_clock_nets -max_wire_length $clock_wire_um
+move_cells_off_tiles
+detailed_placement
 estimate_parasitics -placement
 
 report_tile_clocks [tile_insertion [lindex $macro_libs 0]]
@@ -288,6 +298,21 @@ source flow/top/balance.tcl
 move_cells_off_tiles
 detailed_placement
 estimate_parasitics -placement
+
+# List clock nets whose pins still spread over two wire lengths
+set long_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+  if {$span > 2 * $clock_wire_um} {
+    puts [format "cts: clock net %s spans %.1f um" [$net getName] $span]
+    incr long_nets
+  }
+}
+puts "cts: $long_nets clock nets span over [expr {2 * $clock_wire_um}] um"
 report_tile_clocks [tile_insertion [lindex $macro_libs 0]]
 report_clock_skew -setup -digits 1
 puts "cts: before repair"
@@ -306,7 +331,7 @@ set hold_before [hold_buffer_names]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells $hold_cells]
-place_hold_buffers $hold_before
+spread_hold_buffers $hold_before
 split_hold_fanout $hold_before split_cts
 hold_cases
 

@@ -103,7 +103,7 @@ proc repair_on_routes {round hold_margin} {
   set hold_before [hold_buffer_names]
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
-  place_hold_buffers $hold_before
+  spread_hold_buffers $hold_before
   split_hold_fanout $hold_before split_route_$round
   hold_cases
 

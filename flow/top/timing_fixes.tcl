@@ -173,3 +173,54 @@ proc insert_delay_cells {label hold_margin setup_margin} {
   }
   return $delayed_pins
 }
+
+# Spread new hold buffers evenly between their driver and their loads.
+# Moved beside their loads, a chain left a quad input port driving 27.6 fF
+# of wire to its first delay cell with a 250 ps edge, and setup at lanes 4
+# and 5's quad inputs missed by 144 ps on top-route-11's routes. Each pass
+# puts a buffer halfway between its driver and its loads, so that a chain
+# settles at even steps along the way.
+proc spread_hold_buffers {before} {
+  set block [ord::get_db_block]
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && ![dict exists $known [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $buffers {
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL"} {
+        set box [$driver getBBox]
+      } elseif {[llength [$input getBTerms]]} {
+        set box [[lindex [$input getBTerms] 0] getBBox]
+      } else {
+        error "hold: [$inst getName] has no driver"
+      }
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+      if {$count} {
+        $inst setLocation [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]
+      }
+    }
+  }
+  puts "hold: [llength $buffers] new hold buffers spread between their drivers and loads"
+}
