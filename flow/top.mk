@@ -90,15 +90,16 @@ build/fbc_top/route.stamp: build/fbc_top/4_cts.odb FORCE
 build/fbc_top/5_route.odb: build/fbc_top/route.stamp
 	$(top_env) $(top_route_backend) flow/top/route.tcl 2>&1 | tee $(top_logs)/5_route.log
 
-# Extract the routed top in a session of its own, then repair on the
-# extracted wires and route the changed nets again
+# Extract the routed top in a session of its own, repair on the extracted
+# wires, then route the changed nets again with every other wire held
 build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/spine.tcl flow/top/timing_fixes.tcl \
-	  $(top_common) $(tile_timing)
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
+	  flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/spine.tcl flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/5_3_eco.odb: build/fbc_top/eco.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/extract.tcl 2>&1 | tee $(top_logs)/5_3_extract.log
 	$(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
+	$(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_3_eco_route.log
 
 build/fbc_top/final.stamp: build/fbc_top/5_3_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/final.tcl $(top_common) $(tile_timing)

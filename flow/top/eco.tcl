@@ -5,9 +5,12 @@ source flow/kit.tcl
 source flow/load.tcl
 source flow/top/spine.tcl
 source flow/top/timing_fixes.tcl
+source flow/top/eco_fixes.tcl
+source flow/top/held_wires.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
+file delete -force {*}[glob -nocomplain $reports/5_3_eco_*]
 set started [clock seconds]
 
 # Read the routed top with both corners
@@ -95,37 +98,6 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 
-# Print worst and total slack of setup at SS and hold at both corners
-proc report_slack {label} {
-  foreach {delay corner} {max SS min FF min SS} {
-    set worst ""
-    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-      if {$worst eq "" || [$end slack] < $worst} {
-        set worst [$end slack]
-      }
-    }
-    set count 0
-    set total 0.0
-    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max 0] {
-      incr count
-      set total [expr {$total + [$end slack]}]
-    }
-    set check [dict get {max setup min hold} $delay]
-    puts [format "eco: %s, %s at %s: worst %.1f ps, total %.1f ps, %d endpoints failing" \
-      $label $check $corner [expr {$worst * 1e12}] [expr {$total * 1e12}] $count]
-  }
-}
-
-# Write the slew, capacitance and fanout violators, and count them
-proc report_electrical {label file} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set handle [open $file]
-  set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
-  close $handle
-  puts "eco: $label, $count pins over the slew, capacitance or fanout limit"
-}
-
 # Read the extracted wires for both corners. Nets that the repair changes
 # fall back to placement estimates, and every other net keeps its
 # extracted values.
@@ -148,15 +120,6 @@ report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock
   -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup_before.txt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold_before.txt
 report_electrical before $reports/5_3_eco_electrical_before.txt
-
-# Worst slack in ps of one check at one corner
-proc worst_slack {delay corner} {
-  set worst 1e6
-  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-    set worst [expr {min($worst, [$end slack] * 1e12)}]
-  }
-  return $worst
-}
 
 # Setup first by threshold flavour swaps, which keep every wire, so that a
 # database whose misses they close needs no routing again. On release-3's
@@ -197,14 +160,28 @@ dict for {name inst} $held_cells {
   $inst setDoNotTouch 1
 }
 puts "eco: $restored cells on clock nets resized by slew repair and given their masters back"
-# A master given back outside the resizer makes its next repair stop
-# (EST-0104); no clock-net cell was resized on release-3
+
+# Size up cells on the paths that the swaps left failing, by replace_cell
+# rather than repair_timing. On a routed top, repair_timing takes the
+# parasitics as the detailed routes' and starts the global router's
+# incremental mode, whose callback on a resized cell stopped the session
+# with a segmentation fault (GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, top-route-11 in SizeUpMove, top-route-10 with
+# -sequence vt_swap). replace_cell outside the resizer sets no callback.
 hold_cases
-if {[worst_slack max SS] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
-  report_slack "after setup repair"
+report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup_swapped.txt
+set sized [size_up_for_setup $setup_margin 3 2.0]
+report_slack "after sizing"
+report_electrical "after slew repair and sizing" $reports/5_3_eco_electrical_repaired.txt
+
+# Read the extracted values again, since the resizer stops (EST-0104) on
+# cells that changed outside it. Every wire is still in place.
+if {$restored || [llength $sized]} {
+  estimate_parasitics -placement
+  read_spef -corner SS $out/5_route.spef
+  read_spef -corner FF $out/5_route.spef
 }
-report_electrical "after slew and setup repair" $reports/5_3_eco_electrical_repaired.txt
 
 # Repair hold where it misses, with the kit's delay cells freed for this alone
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -235,7 +212,19 @@ if {[worst_slack min FF] < 0 || [worst_slack min SS] < 0} {
   report_slack "after hold repair and flavour swaps"
 }
 
-# Legalize the new and resized cells with every other cell held in place
+# Whether a cell changed only its threshold voltage in place, which keeps
+# its wires, since the flavours share one layout
+proc flavour_swap {before after} {
+  lassign $before master_before location_before orient_before
+  lassign $after master_after location_after orient_after
+  return [expr {$location_before eq $location_after && $orient_before eq $orient_after &&
+    [regsub {_(R|L|SL)$} $master_before {}] eq [regsub {_(R|L|SL)$} $master_after {}]}]
+}
+
+# Legalize the new and resized cells with every other cell held in place.
+# Cells swapped in flavour alone are held too: in a run of this stage on
+# top-route-11 the legalizer moved 5 of them, and their nets were routed
+# again.
 lassign [snapshot] cells_repaired nets_repaired
 set locked {}
 foreach inst [$block getInsts] {
@@ -243,12 +232,14 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
     continue
   }
-  if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
+  set before [dict get $cells_before $name]
+  set repaired [dict get $cells_repaired $name]
+  if {$before eq $repaired || [flavour_swap $before $repaired]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [llength $locked] unchanged cells locked for legalization"
+puts "eco: [llength $locked] cells unchanged or swapped in flavour alone locked for legalization"
 move_cells_off_tiles
 detailed_placement
 foreach inst $locked {
@@ -277,14 +268,6 @@ dict for {name state} $cells_after {
     continue
   }
   lappend changed_cells $name
-}
-# Keep the wires of a cell that only changed its threshold voltage in
-# place, since the flavours share one layout
-proc flavour_swap {before after} {
-  lassign $before master_before location_before orient_before
-  lassign $after master_after location_after orient_after
-  return [expr {$location_before eq $location_after && $orient_before eq $orient_after &&
-    [regsub {_(R|L|SL)$} $master_before {}] eq [regsub {_(R|L|SL)$} $master_after {}]}]
 }
 set wired_cells {}
 set swapped 0
@@ -318,114 +301,44 @@ foreach name $wired_cells {
   }
 }
 foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
   if {[dict exists $clock_nets $name]} {
     error "eco: clock net $name changed"
   }
-  set wire [$net getWire]
+}
+
+# Give back the wires that the repairs took off nets they left as they
+# were. Hold repair drops the wires of many nets whose pins and cells it
+# does not change in the end: 671 of them beside 242 changed nets in a
+# trial of this stage, which the stage's former detailed routing of the
+# whole die had routed anew without notice.
+set lost {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $changed_nets $name] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend lost $name
+}
+lassign [restore_wires $out/5_route.odb $lost] restored missing
+foreach name $missing {
+  dict set changed_nets $name 1
+}
+puts "eco: $restored unchanged nets given back their routed wires, [llength $missing] with none to give back"
+
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 
-# Flavour swaps alone change no wire, and then nothing is routed again
-if {[dict size $changed_nets]} {
-  # Route the changed nets globally on the routing stage's layers. The global
-  # router leaves every net that still has its wires alone. Its incremental
-  # mode is not used, because the routes that it rebuilds from the stored
-  # guides miss some pins, and the first setup repair on them stopped
-  # (GRT-0703).
-  set_routing_layers -signal $min_routing_layer-M8
-  set_routing_layers -clock M4-M8
-  set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
-  set_global_routing_layer_adjustment M8 1.0
-  set_global_routing_layer_adjustment M7 -0.6
-  global_route -congestion_iterations 20 -verbose -congestion_report_file $reports/5_3_eco_congestion.rpt
-  puts [format "eco: repair and global routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-
-  # Route the changed nets in detail up to M7. A pin can lose its access
-  # point next to a new cell (DRT-1231) on a net that no repair touched; the
-  # wires of that pin's net are then taken off as well, and the router runs
-  # again. The first such stop on release-2's database came in the router's
-  # third pass, on a flop's data pin.
-  set drc_report $reports/5_3_eco_drc.rpt
-  set route_log $reports/5_3_eco_route.txt
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -file $route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-    } message]
-    if {!$failed} {
-      break
-    }
-    set handle [open $route_log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
-      error "eco: detailed routing failed ($message)"
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for pin $pin"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net on pin $pin"
-      }
-      set net [$iterm getNet]
-      if {[dict exists $clock_nets [$net getName]]} {
-        error "eco: $pin lost its access point on clock net [$net getName]"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: [expr {[llength $pins] / 2}] pins without access point, their nets routed again"
-  }
-
-  # Stop on any violation left by the router
-  if {![file exists $drc_report]} {
-    error "eco: the router wrote no report $drc_report"
-  }
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  puts "eco: $markers DRC violations left by the router"
-  if {$markers} {
-    error "eco: $markers router violations in $drc_report"
-  }
-} else {
-  puts "eco: no net changed, so no net is routed again"
-}
-check_antennas -report_file $reports/5_3_eco_antennas.txt
-puts [format "eco: detailed routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-
-# Release the clock holds and write the database ahead of extraction,
-# which drops the router's patches
+# Release the clock holds and write the repaired top for its routing,
+# which runs in a session of its own because the detailed router needs
+# most of the memory
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-write_db $out/5_3_eco.odb
-puts "eco: wrote 5_3_eco.odb"
-
-# Report timing on newly extracted wires
-define_process_corner -ext_model_index 0 SS
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
-read_spef -corner SS $out/5_3_eco.spef
-read_spef -corner FF $out/5_3_eco.spef
-report_slack after
-report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup.txt
-report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.txt
-report_electrical after $reports/5_3_eco_electrical.txt
-foreach report {setup_before hold_before electrical_before setup hold electrical} {
-  if {![file exists $reports/5_3_eco_$report.txt]} {
-    error "eco: report 5_3_eco_$report.txt missing"
-  }
-}
-puts [format "eco: done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+write_db $out/5_3_eco_repaired.odb
+puts [format "eco: wrote 5_3_eco_repaired.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

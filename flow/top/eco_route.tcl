@@ -1,0 +1,243 @@
+# Top ECO routing of the changed nets
+
+source $::env(SETTINGS)
+source flow/kit.tcl
+source flow/load.tcl
+source flow/top/eco_fixes.tcl
+source flow/top/held_wires.tcl
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+set started [clock seconds]
+
+# Read the repaired top
+read_db $out/5_3_eco_repaired.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Route every signal net without a wire and hold every wire there is
+set routed [dict create]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    lappend held $net
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set routed [$net getName] $net
+  }
+}
+puts "eco route: [dict size $routed] nets without wires"
+
+# Stop on a clock net without wires, since the clock nets keep their routes
+dict for {name net} $routed {
+  if {[on_clock $net]} {
+    error "eco route: clock net $name has no wires"
+  }
+}
+
+# Give the placed, moved and resized cells the pin access of their class.
+# The router then reads every cell's access from the database and skips
+# its own pin access, which took 11.6 min at 3 threads in a trial of this
+# stage even with the held pins left out, since it works on whole classes
+# of cells.
+lassign [copy_pin_access [routed_placements $out/5_route.odb]] swapped relaid missing
+puts "eco route: pin access of [llength $relaid] placed, moved or resized cells taken from their class,\
+  [expr {[llength $swapped] / 2}] through another flavour, [llength $missing] without a class"
+
+# Route again the signal nets whose wires lie on the M1 of a placed, moved
+# or resized cell, or where the first via of one of its routed pins lands.
+# The router holds every other wire and never sees a short between two held
+# shapes, and a held M2 wire over a new hold buffer's pin had kept its
+# short through every pass in a trial of this stage. Clock nets stay, and
+# none may have M1 inside such a cell.
+set tables [wire_code_tables]
+set cell_boxes {}
+foreach inst $relaid {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set access_pins {}
+foreach inst $relaid {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+      lappend access_pins $iterm
+    }
+  }
+}
+set first_via ""
+foreach via [$tech getVias] {
+  if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
+    set first_via $via
+    break
+  }
+}
+set covering [lsort -unique [concat [nets_over_boxes $held $cell_boxes M1 $tables] \
+  [nets_over_boxes $held [access_boxes $access_pins $first_via] M2 $tables]]]
+set clocks_held {}
+foreach net $covering {
+  if {[on_clock $net]} {
+    lappend clocks_held $net
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict set routed [$net getName] $net
+}
+check_clock_wires_clear $clocks_held $cell_boxes $tables
+set still_held {}
+foreach net $held {
+  if {[$net getWire] ne "NULL"} {
+    lappend still_held $net
+  }
+}
+set held $still_held
+puts "eco route: [expr {[llength $covering] - [llength $clocks_held]}] signal nets over placed, moved or resized\
+  cells routed again, [llength $clocks_held] clock nets beside them held"
+puts "eco route: [dict size $routed] nets to route, [llength $held] wires held"
+
+# Let the router find pin access itself where a cell on a routed net has
+# no class to copy it from
+set pin_access 0
+foreach inst $missing {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+      set pin_access 1
+    }
+  }
+}
+
+set signatures [dict create]
+foreach net $held {
+  dict set signatures [$net getName] [wire_signature [$net getWire]]
+}
+
+if {[dict size $routed]} {
+  # Route the nets globally on the routing stage's layers. The global
+  # router routes only nets without wires, and counts every held wire as
+  # used capacity.
+  set_routing_layers -signal $min_routing_layer-M8
+  set_routing_layers -clock M4-M8
+  set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
+  set_global_routing_layer_adjustment M8 1.0
+  set_global_routing_layer_adjustment M7 -0.6
+  global_route -congestion_iterations 20 -verbose -congestion_report_file $reports/5_3_eco_congestion.rpt
+  puts [format "eco route: global routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+
+  # Hold the other nets as special wiring of their own shapes, without
+  # guides. The detailed router then routes only the nets without wires and
+  # never rips up a held shape. Held as regular nets with fixed wires, they
+  # had made every worker of the router's first pass take them in, which
+  # stalled that pass and took the memory past 12 GB. A held clock net
+  # keeps its width but not its rule's spacing, which the router no longer
+  # sees beside the nets that it routes.
+  foreach net $held {
+    $net clearGuides
+    make_wire_special $net $tables
+  }
+  puts [format "eco route: %d nets held as special wiring after %.1f min" [llength $held] \
+    [expr {([clock seconds] - $started) / 60.0}]]
+
+  # Keep the held wires off their nets while the router runs. It wrote a
+  # wire of its own over every held net's wire in a trial of this stage,
+  # although it routes none of them.
+  set bare [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      dict set bare [$net getName] 1
+    }
+  }
+  set originals [dict create]
+  foreach net $held {
+    set wire [$net getWire]
+    $wire detach
+    dict set originals [$net getName] $wire
+  }
+
+  # Route the nets in detail up to M7
+  set drc_report $reports/5_3_eco_drc.rpt
+  file delete -force $drc_report
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  if {$pin_access} {
+    puts "eco route: a routed pin's cell has no class, so the router finds pin access itself"
+    detailed_route -output_drc $drc_report -verbose 1
+  } else {
+    detailed_route -output_drc $drc_report -verbose 1 -no_pin_access
+  }
+  puts [format "eco route: detailed routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+
+  # Give the held nets their own wiring and the cells their masters back,
+  # and take off any wire that the router left on a net it did not route
+  foreach net $held {
+    clear_wire_special $net
+    [dict get $originals [$net getName]] attach $net
+  }
+  restore_masters $swapped
+  set stray 0
+  foreach net [$block getNets] {
+    if {[dict exists $bare [$net getName]] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stray
+    }
+  }
+  puts "eco route: $stray router wires taken off nets without wires that were not routed"
+
+  check_held_wires $held $signatures
+  puts "eco route: [llength $held] held wires exactly as they were"
+  check_routed_nets [dict values $routed] $tables
+  puts "eco route: [dict size $routed] routed nets join all their pins"
+
+  # Stop on any violation left by the router
+  set markers [router_violations $drc_report]
+  puts "eco route: $markers DRC violations left by the router"
+  if {$markers} {
+    error "eco route: $markers router violations in $drc_report"
+  }
+} else {
+  restore_masters $swapped
+  puts "eco route: no net changed, so no net is routed again"
+}
+check_antennas_clean $reports/5_3_eco_antennas.txt
+puts "eco route: no antenna violations"
+
+# Write the database ahead of extraction, which drops the router's patches
+write_db $out/5_3_eco.odb
+puts [format "eco route: wrote 5_3_eco.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+
+# Read both corners and report timing on newly extracted wires
+define_corners SS FF
+suppress_message STA 1111
+suppress_message STA 1212
+foreach lib $kit_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS_ _FF_} $lib]
+}
+foreach lib $macro_libs {
+  read_liberty -corner SS $lib
+  read_liberty -corner FF [string map {_SS.lib _FF.lib} $lib]
+}
+define_process_corner -ext_model_index 0 SS
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+read_spef -corner SS $out/5_3_eco.spef
+read_spef -corner FF $out/5_3_eco.spef
+set ::clock_tree_built 1
+read_constraints $sdc
+check_timing_setup
+
+# Hold the test controls as the repair stage did
+set_false_path -from [get_ports {scan_en test_mode}]
+hold_cases
+report_slack after
+report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.txt
+report_electrical after $reports/5_3_eco_electrical.txt
+foreach report {setup_before hold_before electrical_before setup_swapped electrical_repaired setup hold electrical} {
+  if {![file exists $reports/5_3_eco_$report.txt]} {
+    error "eco route: report 5_3_eco_$report.txt missing"
+  }
+}
+puts [format "eco route: done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
