@@ -124,15 +124,15 @@ has not run on the current database.
      - Into the tile 0.40 + 0.40 ns, out of it 0.35 + 0.45 ns. The header path
        is registered in each spine segment, and the top's tree reaches each
        tile clock pin early by the tile's insertion delay.
-     - ``scripts/flat_timing.sh`` and ``scripts/clock_skew.sh``, both
-       failing on top-route-11. Every path across the boundary passes flat
-       timing, with setup +32.3 ps into the tiles and +63.6 ps out of them at
-       SS, and hold +2.3 ps into them and +6.6 ps out of them at FF. The top's
-       own paths miss setup by 153.4 ps at SS and hold by 12.6 ps at FF (see
-       R3-12). The port registers of both levels spread 79.1 ps at SS and
-       49.8 ps at FF against 44.4 ps, although the tiles' port registers are
-       only 7.1 ps (SS) and 19.2 ps (FF) behind the top's boundary registers
-       on average (see R3-10 and R3-11).
+     - ``scripts/flat_timing.sh``, which passes on top-eco-6 in every mode
+       at SS and FF, with setup +32.3 ps into the tiles and +64.5 ps out of
+       them at SS, hold +2.3 ps into them and +5.9 ps out of them at FF, and
+       the top's own paths at +0.7 ps setup and +4.3 ps hold. On top-route-11
+       without an ECO the top's own paths missed (see R3-12).
+       ``scripts/clock_skew.sh`` fails on top-eco-6: the port registers of
+       both levels spread 80.0 ps at SS against 44.4 ps. On top-route-11 the
+       tiles' port registers were only 7.1 ps (SS) and 19.2 ps (FF) behind the
+       top's boundary registers on average (see R3-10 and R3-11).
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
@@ -259,8 +259,8 @@ has not run on the current database.
        the nets from the tile outputs to the clamps. Setup repair makes no
        pin swaps, which would move a clamp's input net.
      - ``scripts/check_upf.py`` (``make upf-check``), which passes on
-       release-2 with all 1,648 outputs reaching the top through their
-       clamps alone. It has not run on top-route-11.
+       top-route-11's final databases without an ECO with all 1,648
+       outputs reaching the top through their clamps alone.
    * - R3-4
      - Found at the top's clock tree. Synthesis merged the eight lanes' clamp
        enable flops into one, which drove the clamps of every tile across the
@@ -269,8 +269,9 @@ has not run on the current database.
      - The flow makes a copy of the flop and its pass gate for each lane at
        global placement and stitches the seven copies into the top's scan
        chains.
-     - ``scripts/check_upf.py``, which passes on release-2 with each lane's
-       clamps on their own enable flop and has not run on top-route-11. The
+     - ``scripts/check_upf.py``, which passes on top-route-11's final
+       databases without an ECO with each lane's clamps on their own enable
+       flop. The
        top's sign-off timing gave +31.2 ps of setup at SS on the worst path
        from a clamp enable in release-2, and no later record gives it. With
        the fix of R3-8, the top's RTL check and ``scripts/scan_shift.sh``
@@ -404,10 +405,10 @@ has not run on the current database.
        drives 27.6 fF to its first hold cell, which the route stage moved
        beside its load, so that cell sees a 250 ps edge and takes 188 ps.
      - major
-     - Open, and listed in ``signoff/pending``. The committed ECO stage's
-       flavour swaps took setup to -28.2 ps, and its sizing repair then
-       stopped on a segmentation fault in OpenROAD's global router callback,
-       so the committed flow has no ECO database.
-     - The top's sign-off timing, open on top-route-11 without an ECO at
-       -143.8 ps, with output setup -79.9 ps at ``body4_addr`` and hold
-       -12.6 ps at FF
+     - The ECO stage sizes by ``replace_cell`` instead of the resizer,
+       whose callback stopped on the routed top, and routes only the nets it
+       changes. The route and clock-tree stages now spread hold chains
+       between driver and loads (first run on top-route-12).
+     - The top's sign-off timing, which passes on top-eco-6 (top-route-11
+       through the ECO) in every mode at SS and FF, with setup +6.7 ps and
+       hold +4.3 ps at FF

@@ -97,10 +97,12 @@ Flat timing passes across the boundary, with setup into the tiles +32.3 ps
 and out of them +63.6 ps at SS, and hold into the tiles +2.3 ps and out of
 them +6.6 ps at FF (record top-route-11).
 
-The project's UPF check (``make upf-check``) and the four-state power
-simulation on the final netlists (``make power-sim-netlist``) were last run
-on release-2. Both pass there, with all 1,648 tile outputs clamped and all six
-runs passing. Neither has run on top-route-11. Expect the top's views to
+The project's UPF check (``make upf-check``) passes on top-route-11's final
+databases without an ECO, with all 1,648 tile outputs reaching the top
+through their clamps, each lane's clamps on their own enable flop, and
+894,251 checks in all. The four-state power simulation on the final
+netlists (``make power-sim-netlist``) was last run on release-2, where all
+six runs pass, and has not run on top-route-11. Expect the top's views to
 change when the open items are closed.
 
 Outline and layers

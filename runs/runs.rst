@@ -649,3 +649,33 @@ ideal clocks.
      - 0
      - n/a
      - top-route-11
+   * - top-eco-6
+     - fbc_top
+     - ECO stage of ``0f0b678`` on top-route-11's routed database (sizing by replace_cell, 47 nets routed with 62,846 wires held, 0 router violations), final, GDS and sign-off; the whole sign-off was stopped for memory after slack, electrical, equiv, gatesim and LVS had passed
+     - +6.7 (sign-off, func)
+     - 0
+     - +4.3 (FF, sign-off)
+     - 0
+     - 0
+     - n/a
+     - top-eco-6
+   * - top-cts-23
+     - fbc_top
+     - clock-tree variant repeating the tree's wires after the delay buffers are out; stopped in the route stage's first round
+     - -176.8 (global routes, before repair)
+     - -15,038.8 (global routes, before repair)
+     - -23.4 (FF, global routes, before repair)
+     - 0
+     - n/a
+     - n/a
+     - top-route-12
+   * - top-route-12
+     - fbc_top
+     - clock tree, route and ECO stages of ``a05ee39`` and ``0f0b678`` on release-3's placement, 0 router violations; the ECO's repairs met every margin (+5.0 / +3.5 ps) and its routing stopped in OpenROAD (double free)
+     - -151.9 (extracted, before the ECO)
+     - -3,294.1 (extracted, before the ECO)
+     - -4.6 (FF, extracted, before the ECO)
+     - 0
+     - 0
+     - n/a
+     - top-route-12

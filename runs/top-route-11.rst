@@ -330,3 +330,15 @@ What this shows, and what failed or was not checked:
 * The whole sign-off took 69 minutes at 8 cores, beside the own checks.
 * The sign-off figures above are of the database without an ECO, not of
   the committed flow.
+
+UPF check
+---------
+
+``scripts/check_upf.py`` was run later on the final databases of the same
+scratch folder (both levels), with the committed UPF files and bump map:
+
+.. code-block:: text
+
+   upf_check: top supplies: 732347 checked, 0 failed
+   upf_check: isolation: 1648 checked, 0 failed
+   upf_check: PASS, 894251 checks, 2 UPF files, 9 top and 1 tile domains, 732331 top and 160203 tile instances checked for supplies, 1648 tile outputs clamped, 0 feeding nothing, 0 clamp registers merged

@@ -10,9 +10,9 @@ each channel, falls back to raw where coding saves nothing, and packs the result
 into 128-bit body beats. A header cache merges the tile headers into 64-byte
 lines. The block sustains 32 pixels per clock.
 
-![The routed top, run top-route-11](runs/top-route-11-layout.png)
+![The routed top, run top-eco-6](runs/top-eco-6-layout.png)
 
-The routed top of run top-route-11: eight tiles in a north and a south row
+The routed top of run top-eco-6: eight tiles in a north and a south row
 around the spine, with the staging regfiles in the spine and the header
 cache in the east block.
 
@@ -27,54 +27,42 @@ The tile is signed off: release-3 (commit `8a4ed48`, a clean-checkout
 PASS in `func`, `sleep` and `shift` (26 checks), and `signoff run
 signoff/fbc_tile.toml --release` passes on it (28 checks).
 
-The top's latest run is top-route-11 (commit `1e4b713`), rebuilt from its
-floorplan on release-3's tile at 12 threads for the route and ECO stages.
-It changes the clock: full-drive tile clock gates, and a balancing that
-aims the top's register tree at the tiles with an allowance for routing.
-Routed with no router violation, the extracted top has no pin over the
-slew limit, setup -144.2 ps at lane 4's and 5's quad inputs and hold
--12.6 ps at FF. The committed ECO stage's flavour swaps took setup to
--28.2 ps; its sizing repair then stopped on a segmentation fault inside
-OpenROAD (the global router's callback, as in top-eco-4), so the
-committed flow's top has no ECO database and no sign-off of its own.
+The top's best routed database is top-eco-6: top-route-11's routed top
+(commit `1e4b713`, release-3's tile and placement) taken through the ECO
+stage of commit `0f0b678`, the final stage and the GDS. The ECO sizes by
+`replace_cell`, since OpenROAD's `repair_timing` stopped on a segmentation
+fault on the routed top, and routes only the 47 nets it changed with every
+other wire held and checked unchanged. Its sign-off (run in two parts,
+since the first was stopped for memory while another top was routing)
+passes `slack` in `func`, `sleep` and `shift` at SS and FF (setup +6.7 ps,
+hold +4.3 ps at FF), and `electrical`, `equiv`, `gatesim`, LVS, `ir`,
+`power`, `rtl` and `mutants` among others. Flat timing passes in every
+mode (setup +0.7 ps on the top's own paths, hold +2.3 ps into the tiles),
+so the `fbc_top:slack` and `flat_timing` rows are gone from
+`signoff/pending`. The clocks stay open on top-route-11's tree, which the
+ECO leaves as it was: the port registers of both levels spread 80.0 ps at
+SS against 44.4 ps (`scripts/clock_skew.sh` on top-eco-6), and the
+sign-off's `clocks` and `drc` checks on top-eco-6 were still running at
+this commit (on top-route-11: port registers 87.4 ps, clock slew 80.3 ps
+at TT on 24 pins).
 
-The routed database without an ECO was taken through the final stage, the
-GDS and the top's sign-off in a scratch folder, with release-3's tile
-report in place. It ends SIGNOFF FAIL: 23 checks pass, `levels` among
-them (on a tile that is itself SIGNOFF PASS); `equiv`, `gatesim` and
-`size` failed only because the scratch folder lacked the synthesized
-netlist, and pass when rerun with it (6, 20 and 2 items); `record` fails
-against release-2's recorded figures; and:
+top-route-12 (commits `a05ee39` and `0f0b678`) rebuilt the clock tree with
+each trunk branch repeated past 75 um and the tree's wires repeated past
+70 um, and spreads hold chains between driver and loads. On its global
+routes the tile clock pins spread 29 ps west to east (top-route-11: 62 ps),
+and its extracted top has TNS -3,294 ps on 92 endpoints (top-route-11:
+-8,587 ps on 351) and hold -4.6 ps at FF (-12.6 ps). Its ECO met every
+margin before routing (+5.0 / +3.5 ps), and its routing then stopped in
+OpenROAD with a double free, because four cells on the nets to route had
+no pin access to copy; so it has no final database yet.
 
-* `electrical` finds no pin over the slew, capacitance or fanout limit, a
-  first on a top; it reported FAIL only because its pending row had
-  nothing left under it, and the row is removed. `ir` and `power` pass
-  with each tile counted at its own run's 13.4 mW, and DRC, LVS, `rtl`
-  and `sdc` pass. Scan shift passes on this netlist (21 chains)
-* clocks (open): the top's port registers spread up to 87.4 ps from their
-  mean at SS against 44.4 ps (top-route-10 passed this item), and the
-  clock slew is 80.3 ps at TT on 24 pins against 60 ps. Long clock nets
-  route far slower than their estimates (the trunk's root net 39.2 ps on
-  placement estimates, 120.3 ps on the global routes), so a tree balanced
-  on estimates parts on the routes
-* slack (open): setup -143.8 ps at the quad inputs of lanes 4 and 5,
-  output setup -79.9 ps at `body4_addr`, hold -0.4 ps at SS and -12.6 ps
-  at FF, all on the database without an ECO
-
-Flat timing now agrees with the sign-off on the top's own paths (-153.4
-ps against -143.8 ps; on top-route-10 the two parted by 95 ps because the
-tiles' clock lag moved the port budgets' reference register), and hold
-into the tiles is met at FF (+2.3 ps, was -24.1 ps). Across the two levels the tiles' port registers are now
-7.1 ps after the top's boundary registers on average at SS (108.6 ps on
-top-route-10), but the check still fails (79.1 ps at SS, 49.8 ps at FF,
-against 44.4 ps) on the top's own spread and the east tiles' 38 ps lag. Every
-open or failing item is in `signoff/pending` with its cause. Records:
-`runs/top-route-11.rst` (this run) and `runs/top-route-10.rst`, layout
-`runs/top-route-11-layout.png`.
+Records: `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
+`runs/top-route-11.rst`; layout `runs/top-eco-6-layout.png`.
 
 Figures below come from release-3 (commit `8a4ed48`) for the tile,
-top-route-11 (commit `1e4b713`, the routed database without an ECO) for
-the top's layout and timing, and release-2 (commit `ccf5104`, the last
+top-eco-6 (top-route-11's routed top through the ECO of commit `0f0b678`)
+or top-route-11 (commit `1e4b713`, without an ECO) for the top's layout
+and timing, as each row says, and release-2 (commit `ccf5104`, the last
 clean-checkout run whose top reached GDS) where the row says so. The
 bench figures come from the top's sign-off in release-2.
 
@@ -84,8 +72,8 @@ bench figures come from the top's sign-off in release-2.
 | Hold after extraction, tile, FF | 0 | +7.2 ps | release-3 |
 | Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | release-3 |
 | Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | release-3 |
-| Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | -143.8 ps (lanes 4 and 5 quad inputs) / -12.6 ps; -28.2 ps after the ECO's flavour swaps (the flow's own timing) | top-route-11 (no ECO) |
-| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | top's paths -153.4 / -12.6 ps; into the tiles +32.3 / +2.3 ps; out of them +63.6 / +6.6 ps; inside them +9.2 / +7.2 ps | top-route-11 (no ECO, `scripts/flat_timing.sh`) |
+| Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | +6.7 ps (+5.8 ps in `sleep`) / +4.3 ps, every mode | top-eco-6 (sign-off) |
+| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | PASS in every mode: top's paths +0.7 / +4.3 ps; into the tiles +32.3 / +2.3 ps; out of them +64.5 / +5.9 ps; inside them +9.2 / +7.2 ps | top-eco-6 (`scripts/flat_timing.sh`) |
 | Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
 | Throughput, one tile | 4 pixels per clock | 4.000 | `fbc_tile_tb +test=workload` |
 | Subblock transit, body ready high | 16 cycles | 15 (workload), 16 (worst run) | every `fbc_tile_tb` run |
@@ -97,18 +85,18 @@ bench figures come from the top's sign-off in release-2.
 | Top size | about 17,000 cells | 42,002 cells | release-2 |
 | Top power at SS, peak load | | 184.3 mW | release-2 |
 | Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-3 |
-| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.30%, 1.71%, 1.74% | release-2 |
-| Static IR drop, both levels added, VDD_SW / VSS | 2.4% | 2.05%, 2.00% | release-2 |
+| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.30%, 1.71%, 1.74% | top-eco-6 |
+| Static IR drop, both levels added, VDD_SW / VSS | 2.4% | 2.05%, 2.00% | top-eco-6 with release-3's tile |
 | DRC and LVS, tile and top | clean | clean | release-2 |
 | Tile power at SS, workload | | 13.40 mW | release-3 |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-2 (top) |
 | Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
 | Port registers, top, against their mean at SS / TT / FF | 44 ps | 87.4 / 76.5 / 67.1 ps (659 of 4,549 over at SS) | top-route-11 (no ECO) |
 | Clock slew, top, TT | 60 ps | 80.3 ps on 24 pins | top-route-11 (no ECO) |
-| Port registers of both levels together, SS / FF | 44 ps | 79.1 / 49.8 ps; tiles' port registers +7.1 / +19.2 ps from the top's boundary registers on average | top-route-11 (no ECO, `scripts/clock_skew.sh`) |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top FAIL: slack and clocks open, `record` against release-2's figures; every other check passes, `equiv`, `gatesim` and `size` on a rerun with the synthesized netlist | release-3, top-route-11 (no ECO) |
+| Port registers of both levels together, SS / FF | 44 ps | 80.0 ps at SS on top-eco-6; 79.1 / 49.8 ps on top-route-11, whose tiles' port registers sit +7.1 / +19.2 ps from the top's boundary registers on average | top-eco-6 and top-route-11 (`scripts/clock_skew.sh`) |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top not signed off: on top-eco-6 `slack`, `electrical`, `equiv`, `gatesim`, LVS, `ir`, `power`, `rtl`, `mutants` and the placement, grid and bench checks pass, while `clocks`, `drc`, `routing`, `sdc`, `levels` and `record` were still running at this commit; `clocks` failed on top-route-11 | release-3, top-eco-6 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
-| Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS | release-2 |
+| Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
 | Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | release-2 |
 | Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | top-route-11 (no ECO) |
 
@@ -133,13 +121,17 @@ Closed so far:
   (`flow/tile/pin_order.txt`, `flow/top/south_pin_order.txt`, written out
   and compared by `scripts/pin_orders.py`) and the UPF (`upf/`)
 * the power intent held to the final databases by `scripts/check_upf.py`
-  (`make upf-check`), which passes on release-2: every tile output reaches
+  (`make upf-check`), which passes on top-route-11's final databases: every tile output reaches
   the top through its clamp alone, each lane's clamps on their own enable
   flop. No sign-off tool reads the UPF: the `signoff` command does not take
   it, and OpenROAD's `read_upf` does not know its supply commands, so this
   script is what holds it to the databases
 * the tile, routed to GDS from `make` and signed off (pictured in
   `runs/fbc_tile-layout.png`)
+* the top's ECO stage on the routed and extracted database: flavour swaps,
+  sizing by `replace_cell` and hold repair, then routing of the changed
+  nets alone with every other wire held and checked unchanged (top-eco-6:
+  setup and hold met in sign-off, flat timing passes)
 * the top's port registers: no port signal reaches a clock gate or a data
   select (the quad input registers and the body and header rings)
 * the power sequencer's counter path: each lane's empty flag is registered
@@ -161,26 +153,23 @@ Closed so far:
 
 Open:
 
-* the top's sign-off on the committed flow: on top-route-11 the ECO
-  stage's sizing repair stopped on a segmentation fault inside OpenROAD
-  after its flavour swaps (-28.2 ps), so only the routed database without
-  an ECO has a sign-off
-* the ECO stage's detailed routing sweeps the whole die in every pass;
-  any cell that it adds costs hours on this machine. A trial that routes
-  only the changed nets with every other wire held took 27 minutes with 0
-  violations on top-route-10's ECO (record top-eco-5), and is not in the
-  flow yet
-* setup at the quad inputs of lanes 4 and 5 (-143.8 ps before the ECO):
-  the route stage's hold cells sit beside their loads, far from the port,
-  and take their input at a 250 ps edge; output setup -79.9 ps and hold
-  -12.6 ps at FF
-* the clock: the top's port registers spread 87.4 ps and the clock slew is
-  80.3 ps at TT on 24 pins. Long clock nets (the trunk's root, the upper
-  nets of the register tree) route at up to three times their estimated
-  delay, so the tree is to be routed on the layers it is timed with, or
-  its long nets repeated, before the next balancing
-* the integration notes and the review table (`doc/`) still name
-  release-2's runs for the top
+* the top's clocks: on top-route-11's tree, which top-eco-6 keeps, the
+  top's port registers spread up to 87.4 ps from their mean at SS against
+  44.4 ps and the clock slew is 80.3 ps at TT on 24 pins; across both
+  levels the port registers spread 79.1 ps at SS. top-route-12 repeats the
+  trunk and the tree's long wires, and its tile clock pins spread 29 ps on
+  the global routes against 62 ps, but a variant with the same trunk
+  (top-cts-23) read 70 ps, so the trunk's routes in the spine still decide
+  the tiles' arrival; the clock nets are not yet routed ahead of the
+  signal nets
+* top-route-12's ECO: its routing stops in OpenROAD with a double free
+  after 0 violations when a cell on a net to route has no other instance
+  of its master to copy pin access from (four such cells), so it has no
+  final database
+* input port paths lose about 70 ps to the 5% derates at the top's 700 ps
+  insertion delay (top-route-12: `hdr_ready` -151.9 ps before the ECO,
+  through a hold cell on the input's shared net); the ECO's swaps and
+  sizing closed them on top-eco-6, and on top-route-12 ahead of its routing
 * a release: `signoff run --release` passes on the tile (release-3) and has
   not run on the top, which is not signed off
 * a clean-checkout `make signoff` that completes within one session: at
