@@ -159,3 +159,23 @@ them, +9.2 ps inside them and +0.7 ps on the top's own paths; at FF, hold
 sign-off's +6.7 ps, since flat timing picks the port budgets' reference
 register over both levels. In sleep, 3,120 endpoints fed from the tied
 clamps stay unconstrained, as on earlier runs.
+
+Clock skew across the levels
+----------------------------
+
+``scripts/clock_skew.sh`` on the same netlists fails, as on top-route-11,
+since the ECO leaves the clock tree as it was:
+
+.. code-block:: text
+
+   clock_skew: func SS: port skew 80.0 ps at g_lane[5].u_lane.u_quad_slice.pin_data[62]$_DFF_P_ (492 s)
+   clock_skew: func SS: tile port registers against the top's boundary registers: mean +6.4 ps, worst pair 99.6 ps
+   clock_skew: func FF: tile port registers against the top's boundary registers: mean +18.9 ps, worst pair 81.3 ps
+   clock_skew: FAIL: SS: port skew 80.0 ps over the limit of 44.4 ps
+   clock_skew: FAIL: FF: port skew 50.4 ps over the limit of 44.4 ps
+
+The second part of the sign-off (``--only`` the checks that the first part
+had not reached) had passed ``mutants``, ``rtl`` and ``ir`` (1.30 / 1.71 /
+1.74% on VDD, VDD_SW and VSS) when this record was written, with
+``clocks``, ``drc``, ``routing``, ``sdc``, ``constrained``,
+``exceptions``, ``levels``, ``goals`` and ``record`` still running.

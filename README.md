@@ -41,7 +41,8 @@ mode (setup +0.7 ps on the top's own paths, hold +2.3 ps into the tiles),
 so the `fbc_top:slack` and `flat_timing` rows are gone from
 `signoff/pending`. The clocks stay open on top-route-11's tree, which the
 ECO leaves as it was: the port registers of both levels spread 80.0 ps at
-SS against 44.4 ps (`scripts/clock_skew.sh` on top-eco-6), and the
+SS and 50.4 ps at FF against 44.4 ps (`scripts/clock_skew.sh` on
+top-eco-6), and the
 sign-off's `clocks` and `drc` checks on top-eco-6 were still running at
 this commit (on top-route-11: port registers 87.4 ps, clock slew 80.3 ps
 at TT on 24 pins).
@@ -93,7 +94,7 @@ bench figures come from the top's sign-off in release-2.
 | Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
 | Port registers, top, against their mean at SS / TT / FF | 44 ps | 87.4 / 76.5 / 67.1 ps (659 of 4,549 over at SS) | top-route-11 (no ECO) |
 | Clock slew, top, TT | 60 ps | 80.3 ps on 24 pins | top-route-11 (no ECO) |
-| Port registers of both levels together, SS / FF | 44 ps | 80.0 ps at SS on top-eco-6; 79.1 / 49.8 ps on top-route-11, whose tiles' port registers sit +7.1 / +19.2 ps from the top's boundary registers on average | top-eco-6 and top-route-11 (`scripts/clock_skew.sh`) |
+| Port registers of both levels together, SS / FF | 44 ps | 80.0 / 50.4 ps; tiles' port registers +6.4 / +18.9 ps from the top's boundary registers on average | top-eco-6 (`scripts/clock_skew.sh`) |
 | Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top not signed off: on top-eco-6 `slack`, `electrical`, `equiv`, `gatesim`, LVS, `ir`, `power`, `rtl`, `mutants` and the placement, grid and bench checks pass, while `clocks`, `drc`, `routing`, `sdc`, `levels` and `record` were still running at this commit; `clocks` failed on top-route-11 | release-3, top-eco-6 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
 | Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
