@@ -179,3 +179,10 @@ had not reached) had passed ``mutants``, ``rtl`` and ``ir`` (1.30 / 1.71 /
 1.74% on VDD, VDD_SW and VSS) when this record was written, with
 ``clocks``, ``drc``, ``routing``, ``sdc``, ``constrained``,
 ``exceptions``, ``levels``, ``goals`` and ``record`` still running.
+
+``scripts/scan_shift.sh all`` passes on top-eco-6's final netlists:
+
+.. code-block:: text
+
+     SCAN PASS: 21 chains, pwr_off_req low throughout
+   scan_shift: PASS, tile top, 3937 s

@@ -99,7 +99,7 @@ bench figures come from the top's sign-off in release-2.
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
 | Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
 | Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | release-2 |
-| Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | top-route-11 (no ECO) |
+| Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | top-eco-6 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
 or cut to meet them. The reasons are in the record tile-synth-1 and in the
