@@ -176,9 +176,75 @@ since the ECO leaves the clock tree as it was:
 
 The second part of the sign-off (``--only`` the checks that the first part
 had not reached) had passed ``mutants``, ``rtl`` and ``ir`` (1.30 / 1.71 /
-1.74% on VDD, VDD_SW and VSS) when this record was written, with
-``clocks``, ``drc``, ``routing``, ``sdc``, ``constrained``,
-``exceptions``, ``levels``, ``goals`` and ``record`` still running.
+1.74% on VDD, VDD_SW and VSS) when its session ended, with ``clocks``,
+``drc``, ``routing``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals`` and ``record`` still running, and those were lost.
+
+Whole sign-off in one run
+-------------------------
+
+In the next session the whole sign-off ran again in one run (``signoff
+run signoff/fbc_top.toml -j 8``, 74 minutes, alone on the machine but for
+the four-state simulation below) on the same databases, with the pending
+rows of this commit. It ends SIGNOFF FAIL with 27 checks passed, ``clocks``
+open and ``record`` failed:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 617 s
+   PASS  equiv        6 of 6 items passed, 841 s
+   PASS  power        4 of 4 items passed, 870 s
+   PASS  mutants      2 of 2 items passed, 946 s
+   PASS  electrical   19 of 19 items passed, 958 s
+   PASS  slack        54 of 54 items passed, 969 s
+   PASS  lvs          7 of 7 items passed, 1121 s
+   PASS  ir           3 of 3 items passed, 1516 s
+   PASS  rtl          6 of 6 items passed, 1959 s
+   PASS  exceptions   3 of 3 items passed, 4064 s
+   OPEN  clocks       15 of 24 items passed, 4065 s
+           fail port_skew/func/SS/core_clk: 0.087824 ns (at most 0.0444), g_lane[5].u_lane.u_quad_slice.pin_data[62]$_DFF_P_/CLK at 0.7528, mean 0.665; 659 of 4549 port registers over
+           fail slew/func/TT: 80.409 ps (at most 60), g_lane[6].u_lane.u_quad_slice.out_data[46]$_DFF_P_/CLK; 24 of 11761 pins over
+           fail port_skew/func/TT/core_clk: 0.076866 ns (at most 0.0444), ... 659 of 4549 port registers over
+           fail port_skew/func/FF/core_clk: 0.067404 ns (at most 0.0444), ... 492 of 4549 port registers over
+   PASS  constrained  26 of 26 items passed, 4078 s
+   PASS  sdc          33 of 33 items passed, 4087 s
+   PASS  drc          3 of 3 items passed, 4127 s
+   PASS  routing      6 of 6 items passed, 4434 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       13 of 17 items passed, 0 s
+           fail cell_area_um2: 8839.4, recorded as 8544.9 (within 171)
+           fail excepted_endpoints: 842, recorded as 840 (within 0.02)
+           fail setup_slack_ns: 0.00581, recorded as -0.06099 (within 0.0178)
+           fail wire_length_um: 7.7894e+05, recorded as 7.3879e+05 (within 1.48e+04)
+   SIGNOFF FAIL fbc_top (not signed off): 27 passed; failed: record; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Size, structure, design, bench, crossings, coverage, placement, grid,
+macros, parasitics and corners passed as well. The ``clocks`` items left
+open are those of the pending row: the port registers (the same figures
+in ``sleep``, 158 of 1,877 over) and the clock slew at TT in every mode.
+``record`` compares with the figures recorded by release-2, the last run
+made with ``--record``: the setup slack it fails on is now better than
+recorded. The sign-off's figures: power 185.1 mW, setup +5.8 ps, hold
++4.3 ps, 77,518 timed endpoints, 778,940 um of wire.
+
+Four-state simulation on the final netlists
+-------------------------------------------
+
+``scripts/power_sim.sh --netlist --jobs 2`` (the recipe of ``make
+power-sim-netlist``) on top-eco-6's final netlist with release-3's tile
+netlist passes all six runs, with the tiles' scan outputs held low outside
+test mode at the top (31 minutes):
+
+.. code-block:: text
+
+   early_wake: PASS in 320 s
+   rail_fault: PASS in 683 s
+   lost_rail: PASS in 351 s
+   frame: PASS in 1424 s
+   reset: PASS in 133 s
+   core_reset: PASS in 377 s
+   power_sim: PASS, 6 runs, 1854 s
 
 ``scripts/scan_shift.sh all`` passes on top-eco-6's final netlists:
 

@@ -145,6 +145,29 @@ has no ECO database, no final stage and no sign-off.
    double free or corruption (!prev)
    Signal 6 received
 
+A fourth attempt, in a later session, tested that cause: the ECO's routing
+script was changed to copy no access point at all when a cell on a net to
+route has no class, so that the router found pin access for every cell
+itself (4 threads, the held wires and the nets to route as before). The
+router again reached 0 violations after 11.1 minutes, and the session
+then stopped on a segmentation fault inside ``detailed_route``:
+
+.. code-block:: text
+
+   eco route: 35 placed, moved or resized cells, 4 without a class, one of them on a routed net, so no pin access is copied
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 00:39:39, elapsed time = 00:11:08, memory = 5502.53 (MB), peak = 6192.25 (MB)
+   Signal 11 received
+   malloc_consolidate(): unaligned fastbin chunk detected
+   Signal 6 received
+
+So the copied access points are not the cause: the router's own pin
+access on this database, with the other nets held as special wiring,
+ends in a corrupted heap once routing is done. The change was not kept.
+The one ECO that routed (top-eco-6) copied access for every cell and ran
+the router without its pin access.
+
 top-cts-23: repeating after the delay buffers are out
 -----------------------------------------------------
 
