@@ -736,6 +736,24 @@ BUFx2-balanced ones at FF, where cell delay shrinks and wire delay does not,
 which is the cause of the last hold misses at lane 7's quad inputs (record
 top-route-6).
 
+The ECO stage on the routed and extracted top corrects the tree where the
+routes part from the estimates, before it repairs the data paths:
+
+* every leaf whose register clock pins see more than 55 ps of slew at SS
+  is split, the far half of its sinks going to a copy of its buffer fed
+  from the same net, and those clock nets alone are routed again;
+* the port registers' clock is brought within 30 ps after their mean at
+  SS by threshold flavour swaps of the tree's cells, each late register
+  taking the cell nearest the root whose port registers below all lie
+  more than 10 ps after the mean, and never a cell above a tile or an
+  SRAM; the flavours share one layout, so no wire changes;
+* the port budgets are read again, since their reference register moved,
+  and delay cells on setup-failing paths that hold no longer needs are
+  taken off;
+* a setup miss that sizing leaves may take a faster flavour on its launch
+  register's clock path, where hold from and setup into every register
+  below, and the port registers' spread, stay within their limits.
+
 Power domains and supply
 ------------------------
 

@@ -94,7 +94,7 @@ build/fbc_top/5_route.odb: build/fbc_top/route.stamp
 # wires, then route the changed nets again with every other wire held
 build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
-	  flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/spine.tcl flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
+	  flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/clock_eco.tcl flow/top/spine.tcl flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/5_3_eco.odb: build/fbc_top/eco.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/extract.tcl 2>&1 | tee $(top_logs)/5_3_extract.log

@@ -7,6 +7,7 @@ source flow/top/spine.tcl
 source flow/top/timing_fixes.tcl
 source flow/top/eco_fixes.tcl
 source flow/top/held_wires.tcl
+source flow/top/clock_eco.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -121,6 +122,55 @@ report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold_before.txt
 report_electrical before $reports/5_3_eco_electrical_before.txt
 
+# Split the clock leaves whose far sinks see too slow an edge on their
+# routed wires. The sign-off limit is 60 ps at TT; the split takes 55 ps at
+# SS, where the edges are 7% slower on top-eco-6's slowest leaf. The nets
+# that it changes fall back to placement estimates from here on.
+lassign [split_slow_leaves 55] split_changed split_added
+set eco_spef $out/5_route.spef
+if {[llength $split_changed]} {
+  set eco_spef $out/5_3_eco_input.spef
+  spef_without $out/5_route.spef $eco_spef $split_changed
+  estimate_parasitics -placement
+  read_spef -corner SS $eco_spef
+  read_spef -corner FF $eco_spef
+}
+set clock_routed [concat $split_changed $split_added]
+set file [open $out/5_3_eco_clock_nets.txt w]
+puts $file [join $clock_routed \n]
+close $file
+foreach name $split_added {
+  lappend held_nets [$block findNet $name]
+}
+puts "eco: [llength $split_added] clock leaves split, [llength $clock_routed] clock nets to route again"
+
+# Bring the port registers' clock to their mean first, by flavour swaps of
+# the tree's cells alone, so that the repairs below time the clock that
+# sign-off sees. Sign-off holds the port registers within 44.4 ps of their
+# mean at every corner; the swaps aim at 30 ps at SS.
+set clock_swaps [balance_port_registers 30 10 8]
+puts "eco: [expr {[llength $clock_swaps] / 2}] tree cells swapped to a faster flavour for the port registers"
+
+# Read the port budgets again, since their reference register is the one
+# nearest the mean arrival, which the swaps moved
+read_constraints $sdc
+check_timing_setup
+set_false_path -from [get_ports {scan_en test_mode}]
+hold_cases
+report_slack "after clock flavour swaps"
+
+# Take delay cells that hold no longer needs off the paths that fail setup,
+# and let the nets that change fall back to placement estimates
+set spare_nets [remove_spare_hold_cells $setup_margin 10]
+if {[llength $spare_nets]} {
+  set eco_spef $out/5_3_eco_input.spef
+  spef_without $out/5_route.spef $eco_spef [concat $split_changed $spare_nets]
+  estimate_parasitics -placement
+  read_spef -corner SS $eco_spef
+  read_spef -corner FF $eco_spef
+  report_slack "after taking off spare delay cells"
+}
+
 # Setup first by threshold flavour swaps, which keep every wire, so that a
 # database whose misses they close needs no routing again. On release-3's
 # routed top, sizing and buffering left one setup miss of -32.5 ps after
@@ -134,8 +184,8 @@ report_slack "after flavour swaps"
 # parasitics were read. The swaps changed no wire, so the extracted values
 # are read again as they are.
 estimate_parasitics -placement
-read_spef -corner SS $out/5_route.spef
-read_spef -corner FF $out/5_route.spef
+read_spef -corner SS $eco_spef
+read_spef -corner FF $eco_spef
 
 # Repair slew and load with the test controls free, then setup with them
 # held, by sizing alone and only where the swaps left a miss. The cells on
@@ -179,8 +229,8 @@ report_electrical "after slew repair and sizing" $reports/5_3_eco_electrical_rep
 # cells that changed outside it. Every wire is still in place.
 if {$restored || [llength $sized]} {
   estimate_parasitics -placement
-  read_spef -corner SS $out/5_route.spef
-  read_spef -corner FF $out/5_route.spef
+  read_spef -corner SS $eco_spef
+  read_spef -corner FF $eco_spef
 }
 
 # Repair hold where it misses, with the kit's delay cells freed for this alone
@@ -210,6 +260,13 @@ if {[worst_slack min FF] < 0 || [worst_slack min SS] < 0} {
   # Take back setup that the hold fixes cost, by flavour swaps
   swap_flavours_for_setup $setup_margin 6 2.0
   report_slack "after hold repair and flavour swaps"
+}
+
+# Setup that sizing and the swaps left, by a faster flavour on the launch
+# register's clock path, with hold and the port registers' spread guarded
+if {[worst_slack max SS] < 0} {
+  skew_launch_for_setup 30 $hold_margin 0
+  report_slack "after clock swaps for setup"
 }
 
 # Whether a cell changed only its threshold voltage in place, which keeps
@@ -301,9 +358,12 @@ foreach name $wired_cells {
   }
 }
 foreach name [dict keys $changed_nets] {
-  if {[dict exists $clock_nets $name]} {
+  if {[dict exists $clock_nets $name] && [lsearch -exact $clock_routed $name] < 0} {
     error "eco: clock net $name changed"
   }
+}
+foreach name $clock_routed {
+  dict set changed_nets $name 1
 }
 
 # Give back the wires that the repairs took off nets they left as they

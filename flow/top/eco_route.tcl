@@ -30,12 +30,22 @@ foreach net [$block getNets] {
 }
 puts "eco route: [dict size $routed] nets without wires"
 
-# Stop on a clock net without wires, since the clock nets keep their routes
+# Stop on a clock net without wires, since the clock nets keep their
+# routes, except those that the ECO's leaf splits changed or added
+set file [open $out/5_3_eco_clock_nets.txt r]
+set clock_routed [split [string trim [read $file]] \n]
+close $file
 dict for {name net} $routed {
-  if {[on_clock $net]} {
+  if {[on_clock $net] && [lsearch -exact $clock_routed $name] < 0} {
     error "eco route: clock net $name has no wires"
   }
 }
+foreach name $clock_routed {
+  if {![dict exists $routed $name]} {
+    error "eco route: clock net $name of a leaf split has wires or no pins to route"
+  }
+}
+puts "eco route: [llength $clock_routed] clock nets of leaf splits to route"
 
 # Give the placed, moved and resized cells the pin access of their class.
 # The router then reads every cell's access from the database and skips
