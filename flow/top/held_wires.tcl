@@ -382,6 +382,7 @@ proc routed_placements {routed_odb} {
 proc copy_pin_access {placements} {
   set classes [dict create]
   set cells {}
+  set swapped_in_place {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -395,8 +396,20 @@ proc copy_pin_access {placements} {
       [dict get $placements $name] ne "[$inst getLocation] [$inst getOrient]"}]
     if {$moved || [$inst getPinAccessIdx] < 0 || ($held_master ne "NULL" && $held_master ne $master)} {
       lappend cells $inst $offsets $held_master $moved
+      if {!$moved && [$inst getPinAccessIdx] >= 0 && $held_master ne "NULL"} {
+        lappend swapped_in_place $inst $offsets $held_master
+      }
     } elseif {![dict exists $classes "[$master getName] $offsets"]} {
-      dict set classes "[$master getName] $offsets" $inst
+      dict set classes "[$master getName] $offsets" [list $inst $master]
+    }
+  }
+  # A cell swapped in flavour where it stood keeps the access of the master
+  # it was routed with, which gives a class where no unchanged cell does
+  # (19 cells of top-eco-7's ECO, whose router would otherwise have found
+  # pin access itself)
+  foreach {inst offsets held_master} $swapped_in_place {
+    if {![dict exists $classes "[$held_master getName] $offsets"]} {
+      dict set classes "[$held_master getName] $offsets" [list $inst $held_master]
     }
   }
   set swapped {}
@@ -419,19 +432,25 @@ proc copy_pin_access {placements} {
       lappend missing $inst
       continue
     }
-    if {[$mate getMaster] ne [$inst getMaster]} {
+    lassign $mate mate mate_master
+    set access [dict create]
+    foreach iterm [$mate getITerms] {
+      dict set access [[$iterm getMTerm] getName] [$iterm getPrefAccessPoints]
+    }
+    set index [$mate getPinAccessIdx]
+    if {$mate_master ne [$inst getMaster]} {
       lappend swapped $inst [$inst getMaster]
       set dont_touch [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      $inst swapMaster [$mate getMaster]
+      $inst swapMaster $mate_master
       $inst setDoNotTouch $dont_touch
     }
-    $inst setPinAccessIdx [$mate getPinAccessIdx]
+    $inst setPinAccessIdx $index
     foreach iterm [$inst getITerms] {
       foreach mpin [[$iterm getMTerm] getMPins] {
         $iterm setAccessPoint $mpin NULL
       }
-      foreach ap [[$mate findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
+      foreach ap [dict get $access [[$iterm getMTerm] getName]] {
         $iterm setAccessPoint [$ap getMPin] $ap
       }
     }
