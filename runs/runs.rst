@@ -651,7 +651,7 @@ ideal clocks.
      - top-route-11
    * - top-eco-6
      - fbc_top
-     - ECO stage of ``0f0b678`` on top-route-11's routed database (sizing by replace_cell, 47 nets routed with 62,846 wires held, 0 router violations), final, GDS and sign-off; the whole sign-off was stopped for memory after slack, electrical, equiv, gatesim and LVS had passed
+     - ECO stage of ``0f0b678`` on top-route-11's routed database (sizing by replace_cell, 47 nets routed with 62,846 wires held, 0 router violations), final, GDS and sign-off; the whole sign-off in one run ends SIGNOFF FAIL with 27 passed, ``clocks`` open and ``record`` failed
      - +6.7 (sign-off, func)
      - 0
      - +4.3 (FF, sign-off)
@@ -679,3 +679,13 @@ ideal clocks.
      - 0
      - n/a
      - top-route-12
+   * - top-eco-7
+     - fbc_top
+     - ECO stage of ``f10984f`` and ``e964ced`` on top-route-11's routed database: 7 clock leaves split, 111 tree cells swapped for the port registers, 145 delay cells taken off, 454 nets (507 with those over changed cells) routed with 62,369 wires held, 0 router violations; final, GDS and sign-off
+     - -47.8 (sign-off, func)
+     - -113.7 (sign-off, func)
+     - -7.7 (FF, sign-off)
+     - 0
+     - 0
+     - n/a
+     - top-eco-7

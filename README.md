@@ -42,10 +42,21 @@ so the `fbc_top:slack` and `flat_timing` rows are gone from
 `signoff/pending`. The clocks stay open on top-route-11's tree, which the
 ECO leaves as it was: the port registers of both levels spread 80.0 ps at
 SS and 50.4 ps at FF against 44.4 ps (`scripts/clock_skew.sh` on
-top-eco-6), and the
-sign-off's `clocks` and `drc` checks on top-eco-6 were still running at
-this commit (on top-route-11: port registers 87.4 ps, clock slew 80.3 ps
-at TT on 24 pins).
+top-eco-6). top-eco-6's whole sign-off in one run ends SIGNOFF FAIL with
+27 checks passed (DRC, routing and levels among them), `clocks` open
+(port registers 87.8 ps at SS, clock slew 80.4 ps at TT on 24 pins) and
+`record` failing against release-2's recorded figures. The four-state
+simulation on its final netlists passes all six runs.
+
+top-eco-7 (commits `f10984f` and `e964ced`) adds clock corrections to the
+ECO stage on the same routed top: seven slow clock leaves split, 111 tree
+cells swapped in flavour to bring the port registers to their mean, 145
+delay cells taken off paths that no longer need them. Its sign-off passes
+the clock slew and the port registers at TT and FF, with one register of
+4,549 left at 67.4 ps at SS (`clocks` 22 of 24 items), and
+`clock_skew.sh` reads 56.2 / 49.1 ps; but its routed changes miss setup by
+47.8 ps at lane 5's quad inputs and slew at 9 pins, so it is not the
+reference.
 
 top-route-12 (commits `a05ee39` and `0f0b678`) rebuilt the clock tree with
 each trunk branch repeated past 75 um and the tree's wires repeated past
@@ -57,12 +68,13 @@ margin before routing (+5.0 / +3.5 ps), and its routing then stopped in
 OpenROAD with a double free, because four cells on the nets to route had
 no pin access to copy; so it has no final database yet.
 
-Records: `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
+Records: `runs/top-eco-7.rst`, `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
 `runs/top-route-11.rst`; layout `runs/top-eco-6-layout.png`.
 
 Figures below come from release-3 (commit `8a4ed48`) for the tile,
-top-eco-6 (top-route-11's routed top through the ECO of commit `0f0b678`)
-or top-route-11 (commit `1e4b713`, without an ECO) for the top's layout
+top-eco-6 (top-route-11's routed top through the ECO of commit `0f0b678`),
+top-eco-7 (the same routed top through the ECO of commits `f10984f` and
+`e964ced`) or top-route-11 (commit `1e4b713`, without an ECO) for the top's layout
 and timing, as each row says, and release-2 (commit `ccf5104`, the last
 clean-checkout run whose top reached GDS) where the row says so. The
 bench figures come from the top's sign-off in release-2.
@@ -92,13 +104,13 @@ bench figures come from the top's sign-off in release-2.
 | Tile power at SS, workload | | 13.40 mW | release-3 |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-2 (top) |
 | Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
-| Port registers, top, against their mean at SS / TT / FF | 44 ps | 87.4 / 76.5 / 67.1 ps (659 of 4,549 over at SS) | top-route-11 (no ECO) |
-| Clock slew, top, TT | 60 ps | 80.3 ps on 24 pins | top-route-11 (no ECO) |
-| Port registers of both levels together, SS / FF | 44 ps | 80.0 / 50.4 ps; tiles' port registers +6.4 / +18.9 ps from the top's boundary registers on average | top-eco-6 (`scripts/clock_skew.sh`) |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top not signed off: on top-eco-6 `slack`, `electrical`, `equiv`, `gatesim`, LVS, `ir`, `power`, `rtl`, `mutants` and the placement, grid and bench checks pass, while `clocks`, `drc`, `routing`, `sdc`, `levels` and `record` were still running at this commit; `clocks` failed on top-route-11 | release-3, top-eco-6 |
+| Port registers, top, against their mean at SS / TT / FF | 44 ps | 87.8 / 76.9 / 67.4 ps (659 of 4,549 over at SS); with the ECO's clock corrections 67.4 ps at SS on one register, TT and FF pass | top-eco-6; top-eco-7 (sign-off) |
+| Clock slew, top, TT | 60 ps | 80.4 ps on 24 pins; passes with the ECO's clock corrections | top-eco-6; top-eco-7 (sign-off) |
+| Port registers of both levels together, SS / FF | 44 ps | 80.0 / 50.4 ps (top-eco-6); 56.2 / 49.1 ps (top-eco-7) | `scripts/clock_skew.sh` |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top not signed off: on top-eco-6 27 checks pass, `slack`, `electrical`, DRC, LVS and `levels` among them, `clocks` is open and `record` fails against release-2's figures; on top-eco-7 `clocks` has 22 of 24 items and `slack` and `electrical` fail | release-3, top-eco-6, top-eco-7 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
 | Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
-| Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | release-2 |
+| Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | top-eco-6 |
 | Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | top-eco-6 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
@@ -155,18 +167,24 @@ Closed so far:
 Open:
 
 * the top's clocks: on top-route-11's tree, which top-eco-6 keeps, the
-  top's port registers spread up to 87.4 ps from their mean at SS against
-  44.4 ps and the clock slew is 80.3 ps at TT on 24 pins; across both
-  levels the port registers spread 79.1 ps at SS. top-route-12 repeats the
+  top's port registers spread up to 87.8 ps from their mean at SS against
+  44.4 ps and the clock slew is 80.4 ps at TT on 24 pins; across both
+  levels the port registers spread 80.0 ps at SS. top-eco-7's clock
+  corrections leave one register at 67.4 ps at SS, and 56.2 ps across
+  both levels. top-route-12 repeats the
   trunk and the tree's long wires, and its tile clock pins spread 29 ps on
   the global routes against 62 ps, but a variant with the same trunk
   (top-cts-23) read 70 ps, so the trunk's routes in the spine still decide
   the tiles' arrival; the clock nets are not yet routed ahead of the
   signal nets
-* top-route-12's ECO: its routing stops in OpenROAD with a double free
-  after 0 violations when a cell on a net to route has no other instance
-  of its master to copy pin access from (four such cells), so it has no
-  final database
+* top-eco-7's routed changes: setup -47.8 ps at lane 5's quad inputs and
+  slew up to 0.537 ns at 9 pins, where the ECO's hold repair put delay
+  cells beside their loads; the ECO stage does not yet spread them as the
+  routing stage does, nor run its repairs again on its own routes
+* top-route-12's ECO: OpenROAD's router, when it finds pin access itself on
+  a database with held wiring, ends in a corrupted heap after 0 violations;
+  commit `e964ced` lets every cell copy access from a class (top-eco-7),
+  but top-route-12's ECO has not run again with it
 * input port paths lose about 70 ps to the 5% derates at the top's 700 ps
   insertion delay (top-route-12: `hdr_ready` -151.9 ps before the ECO,
   through a hold cell on the input's shared net); the ECO's swaps and
