@@ -754,6 +754,17 @@ routes part from the estimates, before it repairs the data paths:
   register's clock path, where hold from and setup into every register
   below, and the port registers' spread, stay within their limits.
 
+Its hold repair spreads each new delay cell between its driver and its
+loads, as the routing stage does. Only the nets that the stage changed are
+routed again, every other wire held; a cell whose master, orientation and
+track offsets match no routed cell's is moved to the nearest free sites
+(within three rows and eight sites) where one does, so that every cell
+copies its pin access and the router never computes its own. Where the
+routed changes of this pass miss setup or hold at zero at SS or FF or an
+electrical limit, or leave a port register more than 40 ps after their
+mean at SS, the stage runs a second time on its own routed and
+extracted result, and the final stage reads the second pass's database.
+
 Power domains and supply
 ------------------------
 

@@ -74,7 +74,7 @@ fbc_top-early: $(FBC_TOP_EARLY)
 .PHONY: fbc_top-cts fbc_top-route fbc_top-eco fbc_top-final fbc_top-gds fbc_top-signoff
 fbc_top-cts: build/fbc_top/4_cts.odb
 fbc_top-route: build/fbc_top/5_route.odb
-fbc_top-eco: build/fbc_top/5_3_eco.odb
+fbc_top-eco: build/fbc_top/5_4_eco.odb
 fbc_top-final: build/fbc_top/6_final.odb
 fbc_top-gds: build/fbc_top/6_final.gds
 
@@ -98,10 +98,29 @@ build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
 
 build/fbc_top/5_3_eco.odb: build/fbc_top/eco.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/extract.tcl 2>&1 | tee $(top_logs)/5_3_extract.log
-	$(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
-	$(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_3_eco_route.log
+	ECO_IN=5_route ECO_OUT=5_3_eco $(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
+	ECO_IN=5_route ECO_OUT=5_3_eco $(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_3_eco_route.log
 
-build/fbc_top/final.stamp: build/fbc_top/5_3_eco.odb FORCE
+# A second pass of the same stage on the first pass's routed and extracted
+# result, where its routed changes miss setup or hold at zero or an
+# electrical limit; otherwise the first pass's database goes on as it is
+build/fbc_top/eco2.stamp: build/fbc_top/5_3_eco.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< build/fbc_top/5_3_eco_result.txt flow/kit.tcl flow/load.tcl flow/top/eco.tcl \
+	  flow/top/eco_route.tcl flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/clock_eco.tcl flow/top/spine.tcl \
+	  flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
+
+build/fbc_top/5_4_eco.odb: build/fbc_top/eco2.stamp
+	@result=$$(cat build/fbc_top/5_3_eco_result.txt); echo "eco: first pass $$result the margins"; \
+	if [ "$$result" = met ]; then \
+	  cp build/fbc_top/5_3_eco.odb $@; \
+	elif [ "$$result" = missed ]; then \
+	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_4_eco.log && \
+	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_4_eco_route.log; \
+	else \
+	  echo "eco: no result of the first pass"; exit 1; \
+	fi
+
+build/fbc_top/final.stamp: build/fbc_top/5_4_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/final.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/6_final.odb: build/fbc_top/final.stamp

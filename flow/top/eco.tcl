@@ -10,12 +10,17 @@ source flow/top/held_wires.tcl
 source flow/top/clock_eco.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
+# The routed database that this pass repairs, and the name of its result:
+# 5_route into 5_3_eco, and again 5_3_eco into 5_4_eco where the first
+# pass's routed changes miss
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 file mkdir $reports
-file delete -force {*}[glob -nocomplain $reports/5_3_eco_*]
+file delete -force {*}[glob -nocomplain $reports/${eco_out}_*]
 set started [clock seconds]
 
 # Read the routed top with both corners
-read_db $out/5_route.odb
+read_db $out/$eco_in.odb
 define_corners SS FF
 suppress_message STA 1111
 suppress_message STA 1212
@@ -103,8 +108,8 @@ lassign [snapshot] cells_before nets_before
 # fall back to placement estimates, and every other net keeps its
 # extracted values.
 estimate_parasitics -placement
-read_spef -corner SS $out/5_route.spef
-read_spef -corner FF $out/5_route.spef
+read_spef -corner SS $out/$eco_in.spef
+read_spef -corner FF $out/$eco_in.spef
 
 # Read the port budgets on the extracted wires, since their reference
 # register is picked when they are read
@@ -118,25 +123,25 @@ set_false_path -from [get_ports {scan_en test_mode}]
 hold_cases
 report_slack before
 report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup_before.txt
-report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold_before.txt
-report_electrical before $reports/5_3_eco_electrical_before.txt
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/${eco_out}_setup_before.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/${eco_out}_hold_before.txt
+report_electrical before $reports/${eco_out}_electrical_before.txt
 
 # Split the clock leaves whose far sinks see too slow an edge on their
 # routed wires. The sign-off limit is 60 ps at TT; the split takes 55 ps at
 # SS, where the edges are 7% slower on top-eco-6's slowest leaf. The nets
 # that it changes fall back to placement estimates from here on.
 lassign [split_slow_leaves 55] split_changed split_added
-set eco_spef $out/5_route.spef
+set eco_spef $out/$eco_in.spef
 if {[llength $split_changed]} {
-  set eco_spef $out/5_3_eco_input.spef
-  spef_without $out/5_route.spef $eco_spef $split_changed
+  set eco_spef $out/${eco_out}_input.spef
+  spef_without $out/$eco_in.spef $eco_spef $split_changed
   estimate_parasitics -placement
   read_spef -corner SS $eco_spef
   read_spef -corner FF $eco_spef
 }
 set clock_routed [concat $split_changed $split_added]
-set file [open $out/5_3_eco_clock_nets.txt w]
+set file [open $out/${eco_out}_clock_nets.txt w]
 puts $file [join $clock_routed \n]
 close $file
 foreach name $split_added {
@@ -163,8 +168,8 @@ report_slack "after clock flavour swaps"
 # and let the nets that change fall back to placement estimates
 set spare_nets [remove_spare_hold_cells $setup_margin 10]
 if {[llength $spare_nets]} {
-  set eco_spef $out/5_3_eco_input.spef
-  spef_without $out/5_route.spef $eco_spef [concat $split_changed $spare_nets]
+  set eco_spef $out/${eco_out}_input.spef
+  spef_without $out/$eco_in.spef $eco_spef [concat $split_changed $spare_nets]
   estimate_parasitics -placement
   read_spef -corner SS $eco_spef
   read_spef -corner FF $eco_spef
@@ -220,10 +225,10 @@ puts "eco: $restored cells on clock nets resized by slew repair and given their 
 # -sequence vt_swap). replace_cell outside the resizer sets no callback.
 hold_cases
 report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup_swapped.txt
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/${eco_out}_setup_swapped.txt
 set sized [size_up_for_setup $setup_margin 3 2.0]
 report_slack "after sizing"
-report_electrical "after slew repair and sizing" $reports/5_3_eco_electrical_repaired.txt
+report_electrical "after slew repair and sizing" $reports/${eco_out}_electrical_repaired.txt
 
 # Read the extracted values again, since the resizer stops (EST-0104) on
 # cells that changed outside it. Every wire is still in place.
@@ -233,7 +238,11 @@ if {$restored || [llength $sized]} {
   read_spef -corner FF $eco_spef
 }
 
-# Repair hold where it misses, with the kit's delay cells freed for this alone
+# Repair hold where it misses, with the kit's delay cells freed for this
+# alone. The new delay cells are spread between their drivers and loads, as
+# the routing stage does: moved beside their loads (top-eco-7), they left
+# flop outputs driving long wires to them, with edges up to 537 ps at 9
+# pins after routing.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 5
 if {[worst_slack min FF] < 0 || [worst_slack min SS] < 0} {
@@ -244,7 +253,7 @@ if {[worst_slack min FF] < 0 || [worst_slack min SS] < 0} {
   set hold_before [hold_buffer_names]
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
-  place_hold_buffers $hold_before
+  spread_hold_buffers $hold_before
   split_hold_fanout $hold_before split_eco
   hold_cases
   report_slack "after hold repair"
@@ -380,7 +389,7 @@ foreach net [$block getNets] {
   }
   lappend lost $name
 }
-lassign [restore_wires $out/5_route.odb $lost] restored missing
+lassign [restore_wires $out/$eco_in.odb $lost] restored missing
 foreach name $missing {
   dict set changed_nets $name 1
 }
@@ -400,5 +409,5 @@ puts "eco: [dict size $changed_nets] nets to route again"
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-write_db $out/5_3_eco_repaired.odb
-puts [format "eco: wrote 5_3_eco_repaired.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+write_db $out/${eco_out}_repaired.odb
+puts [format "eco: wrote ${eco_out}_repaired.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

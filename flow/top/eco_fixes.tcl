@@ -29,6 +29,7 @@ proc report_electrical {label file} {
   set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
   close $handle
   puts "eco: $label, $count pins over the slew, capacitance or fanout limit"
+  return $count
 }
 
 # Worst slack in ps of one check at one corner

@@ -5,13 +5,17 @@ source flow/kit.tcl
 source flow/load.tcl
 source flow/top/eco_fixes.tcl
 source flow/top/held_wires.tcl
+source flow/top/clock_eco.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
+# The pass's routed input and its result, as in eco.tcl
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 file mkdir $reports
 set started [clock seconds]
 
 # Read the repaired top
-read_db $out/5_3_eco_repaired.odb
+read_db $out/${eco_out}_repaired.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -32,7 +36,7 @@ puts "eco route: [dict size $routed] nets without wires"
 
 # Stop on a clock net without wires, since the clock nets keep their
 # routes, except those that the ECO's leaf splits changed or added
-set file [open $out/5_3_eco_clock_nets.txt r]
+set file [open $out/${eco_out}_clock_nets.txt r]
 set clock_routed [split [string trim [read $file]] \n]
 close $file
 dict for {name net} $routed {
@@ -52,7 +56,7 @@ puts "eco route: [llength $clock_routed] clock nets of leaf splits to route"
 # its own pin access, which took 11.6 min at 3 threads in a trial of this
 # stage even with the held pins left out, since it works on whole classes
 # of cells.
-lassign [copy_pin_access [routed_placements $out/5_route.odb]] swapped relaid missing
+lassign [copy_pin_access [routed_placements $out/$eco_in.odb]] swapped relaid missing
 puts "eco route: pin access of [llength $relaid] placed, moved or resized cells taken from their class,\
   [expr {[llength $swapped] / 2}] through another flavour, [llength $missing] without a class"
 
@@ -133,7 +137,7 @@ if {[dict size $routed]} {
   set_global_routing_layer_adjustment $min_routing_layer-M6 0.25
   set_global_routing_layer_adjustment M8 1.0
   set_global_routing_layer_adjustment M7 -0.6
-  global_route -congestion_iterations 20 -verbose -congestion_report_file $reports/5_3_eco_congestion.rpt
+  global_route -congestion_iterations 20 -verbose -congestion_report_file $reports/${eco_out}_congestion.rpt
   puts [format "eco route: global routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 
   # Hold the other nets as special wiring of their own shapes, without
@@ -167,7 +171,7 @@ if {[dict size $routed]} {
   }
 
   # Route the nets in detail up to M7
-  set drc_report $reports/5_3_eco_drc.rpt
+  set drc_report $reports/${eco_out}_drc.rpt
   file delete -force $drc_report
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   if {$pin_access} {
@@ -209,12 +213,12 @@ if {[dict size $routed]} {
   restore_masters $swapped
   puts "eco route: no net changed, so no net is routed again"
 }
-check_antennas_clean $reports/5_3_eco_antennas.txt
+check_antennas_clean $reports/${eco_out}_antennas.txt
 puts "eco route: no antenna violations"
 
 # Write the database ahead of extraction, which drops the router's patches
-write_db $out/5_3_eco.odb
-puts [format "eco route: wrote 5_3_eco.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+write_db $out/$eco_out.odb
+puts [format "eco route: wrote $eco_out.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 
 # Read both corners and report timing on newly extracted wires
 define_corners SS FF
@@ -230,9 +234,9 @@ foreach lib $macro_libs {
 }
 define_process_corner -ext_model_index 0 SS
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
-read_spef -corner SS $out/5_3_eco.spef
-read_spef -corner FF $out/5_3_eco.spef
+write_spef $out/$eco_out.spef
+read_spef -corner SS $out/$eco_out.spef
+read_spef -corner FF $out/$eco_out.spef
 set ::clock_tree_built 1
 read_constraints $sdc
 check_timing_setup
@@ -242,12 +246,47 @@ set_false_path -from [get_ports {scan_en test_mode}]
 hold_cases
 report_slack after
 report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/5_3_eco_setup.txt
-report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_3_eco_hold.txt
-report_electrical after $reports/5_3_eco_electrical.txt
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/${eco_out}_setup.txt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/${eco_out}_hold.txt
+set electrical [report_electrical after $reports/${eco_out}_electrical.txt]
+
+# Note whether the routed changes meet setup and hold at zero at SS and FF
+# and every electrical limit, for the make rule that runs the stage a
+# second time where they do not
+set result met
+foreach {delay corner} {max SS min FF min SS} {
+  if {[worst_slack $delay $corner] < 0} {
+    set result missed
+  }
+}
+if {$electrical} {
+  set result missed
+}
+
+# The port registers' clock against their mean at SS, which sign-off holds
+# within 44.4 ps (5% of the period). On top-eco-7 the one register over it
+# hung on a leaf that the first pass had split on placement estimates. The
+# stage's swaps only make late registers earlier, so only the late side
+# asks for a second pass.
+set arrivals {}
+foreach pin [port_register_clock_pins] {
+  lappend arrivals [clock_arrival $pin]
+}
+set mean [mean_of $arrivals]
+set early [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
+set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+puts [format "eco route: %d port registers from %.1f ps before to %.1f ps after their mean of %.1f ps at SS" \
+  [llength $arrivals] $early $late $mean]
+if {$late > 40} {
+  set result missed
+}
+set file [open $out/${eco_out}_result.txt w]
+puts $file $result
+close $file
+puts "eco route: the routed changes $result the margins"
 foreach report {setup_before hold_before electrical_before setup_swapped electrical_repaired setup hold electrical} {
-  if {![file exists $reports/5_3_eco_$report.txt]} {
-    error "eco route: report 5_3_eco_$report.txt missing"
+  if {![file exists $reports/${eco_out}_$report.txt]} {
+    error "eco route: report ${eco_out}_$report.txt missing"
   }
 }
 puts [format "eco route: done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

@@ -6,8 +6,8 @@ source flow/load.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 
-# Read the routed top after its ECO with the slow and the fast corner
-read_db $out/5_3_eco.odb
+# Read the routed top after its ECO passes with the slow and the fast corner
+read_db $out/5_4_eco.odb
 define_corners SS FF
 suppress_message STA 1111
 suppress_message STA 1212

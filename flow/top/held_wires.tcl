@@ -371,6 +371,108 @@ proc routed_placements {routed_odb} {
   return $placements
 }
 
+# Placed boxes by row, for finding a free place to move a cell to: every
+# other cell, block and hard placement blockage, in database units
+proc occupied_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] NULL]
+  }
+  return $boxes
+}
+
+# Whether a box overlaps none of the occupied boxes but the given cell's own
+proc box_free {boxes inst x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2 owner
+    if {$owner ne $inst && $bx1 < $x2 && $x1 < $bx2 && $by1 < $y2 && $y1 < $by2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Move a cell whose master, orientation and track offsets have no class to
+# the nearest free sites, within three rows and eight sites, where a cell
+# of one of its flavours has pin access to copy. Only a cell all of whose
+# signal nets are to be routed moves, since a held wire would lose its pin.
+# The router's own pin access, which it starts for a cell without a class,
+# ended in a corrupted heap on top-route-12's held wiring. Returns whether
+# the cell moved.
+proc nudge_to_class {inst classes boxes_name} {
+  upvar $boxes_name boxes
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      return 0
+    }
+  }
+  set master [$inst getMaster]
+  set name [$master getName]
+  set base [regsub {_(R|L|SL)$} $name {}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x0 y0
+  set candidates {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs($row_y - $y0) > 3 * $height} {
+      continue
+    }
+    set spacing [$row getSpacing]
+    set last [expr {[$row getSiteCount] - ($width + $spacing - 1) / $spacing}]
+    set orient [$row getOrient]
+    set index [expr {int(round(double($x0 - $row_x) / $spacing))}]
+    for {set i [expr {max(0, $index - 8)}]} {$i <= min($last, $index + 8)} {incr i} {
+      set x [expr {$row_x + $i * $spacing}]
+      set offsets "$orient [expr {$x % 36}] [expr {$row_y % 36}]"
+      foreach flavour [list $name ${base}_R ${base}_L ${base}_SL] {
+        if {[dict exists $classes "$flavour $offsets"]} {
+          lappend candidates [list [expr {abs($x - $x0) + abs($row_y - $y0)}] $x $row_y $orient]
+          break
+        }
+      }
+    }
+  }
+  set near {}
+  set reach [expr {4 * $height + 20 * $width}]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx2 > $x0 - $reach && $bx1 < $x0 + $reach && $by2 > $y0 - $reach && $by1 < $y0 + $reach} {
+      lappend near $box
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y orient
+    if {![box_free $near $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+      continue
+    }
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setDoNotTouch $dont_touch
+    lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}] $inst]
+    puts [format "held wires: [$inst getName] ($name) moved %.3f um to (%.3f, %.3f) %s for a class of its pin access" \
+      [ord::dbu_to_microns $distance] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
+    return 1
+  }
+  return 0
+}
+
 # Give each placed, moved or resized cell the pin access of a cell of its
 # class: the same master, orientation and track offsets, which the router's
 # own pin access shares within a class. The routed database holds the
@@ -415,9 +517,27 @@ proc copy_pin_access {placements} {
   set swapped {}
   set relaid {}
   set missing {}
+  set boxes {}
   foreach {inst offsets held_master moved} $cells {
     set name [[$inst getMaster] getName]
     set base [regsub {_(R|L|SL)$} $name {}]
+    set classed 0
+    foreach flavour [list $name ${base}_R ${base}_L ${base}_SL] {
+      if {[dict exists $classes "$flavour $offsets"]} {
+        set classed 1
+        break
+      }
+    }
+    if {!$classed} {
+      if {![llength $boxes]} {
+        set boxes [occupied_boxes]
+      }
+      if {[nudge_to_class $inst $classes boxes]} {
+        lassign [$inst getLocation] x y
+        set offsets "[$inst getOrient] [expr {$x % 36}] [expr {$y % 36}]"
+        set moved 1
+      }
+    }
     if {$moved || $held_master eq "NULL" || [regsub {_(R|L|SL)$} [$held_master getName] {}] ne $base} {
       lappend relaid $inst
     }
