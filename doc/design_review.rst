@@ -17,7 +17,12 @@ with slack and clocks open. Its bench, coverage and mutant checks pass, and
 so does its gate-level simulation, which runs every bench run on the
 synthesized and the final netlist, when run again with the synthesized
 netlist in place. A row that rests on an older run names it and says what
-has not run on the current database.
+has not run on the current database. Run top-eco-6 took the same routed
+database through the ECO stage of commit ``0f0b678`` and is the reference
+database of the top. The rows on the clocks also give run top-eco-7, which
+took that database through the ECO stage with its clock corrections
+(commits ``f10984f`` and ``e964ced``). Its routed changes miss setup and slew,
+so it does not replace top-eco-6.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +137,12 @@ has not run on the current database.
        ``scripts/clock_skew.sh`` fails on top-eco-6: the port registers of
        both levels spread 80.0 ps at SS against 44.4 ps. On top-route-11 the
        tiles' port registers were only 7.1 ps (SS) and 19.2 ps (FF) behind the
-       top's boundary registers on average (see R3-10 and R3-11).
+       top's boundary registers on average (see R3-10 and R3-11). On
+       top-eco-7, with clock corrections in the ECO stage,
+       ``scripts/clock_skew.sh`` still fails at 56.2 ps (SS) and 49.1 ps (FF).
+       Flat timing fails there on the top's own paths (setup -65.7 ps at SS,
+       hold -7.7 ps at FF), while setup into the tiles is +32.2 ps and out of
+       them +63.2 ps at SS, and hold into them +2.2 ps at FF (see R3-12).
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
@@ -383,7 +393,10 @@ has not run on the current database.
        (FF) behind the top's boundary registers on average, hold into the
        tiles is met (+2.3 ps at FF), and flat timing agrees with the
        sign-off within 10 ps on the top's own paths. Both checks still fail,
-       on R3-11 and R3-12.
+       on R3-11 and R3-12. On top-eco-7, with clock corrections in the ECO
+       stage, the tiles' port registers are 22.7 ps behind the top's boundary
+       registers on average at SS (worst pair 92.6 ps), and both checks fail
+       there too.
    * - R3-11
      - Found on top-route-11. Long clock nets route far slower than their
        placement estimates (the trunk's root net 39.2 ps on the estimates and
@@ -394,11 +407,21 @@ has not run on the current database.
      - major
      - Open, and listed in ``signoff/pending``. The next change is to route
        the tree's long nets on the layers that it is timed with, or to
-       repeat them, ahead of the balancing.
+       repeat them, ahead of the balancing. The ECO stage also corrects the
+       routed tree before its data repairs, by splitting slow leaves and by
+       flavour swaps of the tree cells above late port registers (commit
+       ``f10984f``).
      - The sign-off ``clocks`` check, open on top-route-11: port registers
        87.4 ps from their mean at SS against 44.4 ps, and clock slew 80.3 ps
        at TT on 24 pins against 60 ps. ``scripts/clock_skew.sh``, failing on
-       top-route-11 at 79.1 ps (SS) and 49.8 ps (FF).
+       top-route-11 at 79.1 ps (SS) and 49.8 ps (FF). On top-eco-7 the clock
+       corrections of the ECO stage split seven leaves and swapped 111 tree
+       cells, and ``clocks`` passes 22 of its 24 items. The clock slew passes
+       in every mode and the port registers pass at TT and FF. The check stays
+       open, because one port register (``u_hdr_cache.queue_valid[0]``) is
+       67.4 ps after the mean at SS in ``func`` and ``sleep``, and why it is
+       late has not been traced. Run top-eco-7 is not the reference database
+       (see R3-12).
    * - R3-12
      - Found on top-route-11. The quad inputs of lanes 4 and 5 miss setup by
        143.8 ps at SS on 294 endpoints. The worst port (``quad5_data[95]``)
@@ -408,7 +431,18 @@ has not run on the current database.
      - The ECO stage sizes by ``replace_cell`` instead of the resizer,
        whose callback stopped on the routed top, and routes only the nets it
        changes. The route and clock-tree stages now spread hold chains
-       between driver and loads (first run on top-route-12).
+       between driver and loads (first run on top-route-12). The ECO stage's
+       hold repair now spreads its delay cells in the same way, and the stage
+       runs a second time on its own routed result where the first pass
+       misses (commit ``f5b414c``). No run has covered that commit yet.
      - The top's sign-off timing, which passes on top-eco-6 (top-route-11
        through the ECO) in every mode at SS and FF, with setup +6.7 ps and
-       hold +4.3 ps at FF
+       hold +4.3 ps at FF. It fails on top-eco-7. There the clock corrections
+       brought lane 5's quad pin registers to the mean, and their inputs,
+       which had met their budget only with the registers clocked 80 ps late,
+       miss setup by 47.8 ps at SS after the routing of the ECO stage
+       (``quad5_data[27]``). The ``electrical`` check fails there too, with 9
+       pins over the slew limit of 0.32 ns (up to 0.537 ns) on the scan
+       connections of lane 5's quad pin registers, where the stage's hold
+       repair placed its delay cells beside their loads, far from the driving
+       flop.

@@ -21,6 +21,14 @@ sign-off without an ECO. Where no later run measured a figure, it comes from
 release-2 (commit ``ccf5104``) or an earlier run, and the row says that the
 database is not the current one.
 
+Two later runs took top-route-11's routed database through the ECO stage, the
+final stage and the sign-off. Run top-eco-6 (commit ``0f0b678``) leaves the
+clock tree as it was, and it is the reference database of the top. Run
+top-eco-7 (commits ``f10984f`` and ``e964ced``) adds clock corrections to
+the ECO stage. Its clock figures are given beside top-route-11's and name
+record top-eco-7, and section "Status" says why it does not replace
+top-eco-6.
+
 ``make handoff`` last ran in release-2 and wrote the views from that run's
 tile and top. Both levels have been routed again since, so the views that you
 receive do not match the current tile or top. A figure taken from the views
@@ -36,8 +44,8 @@ passes on it (28 checks).
 The top is not signed off. In top-route-11 it was routed with no violation
 left by the router. The committed ECO stage then took setup at SS to -28.2 ps
 by flavour swaps, and its sizing repair stopped on a segmentation fault in
-OpenROAD's global router callback, so the committed flow has no final database
-of the top. The routed database was instead taken as the ECO's output, through
+OpenROAD's global router callback, so that run has no final database from the
+flow. The routed database was instead taken as the ECO's output, through
 the final stage, the GDS and the sign-off in a scratch folder, with
 release-3's tile in place. That sign-off ends SIGNOFF FAIL with 23 checks
 passed and with slack and clocks open. The ``equiv``, ``gatesim`` and ``size``
@@ -74,10 +82,20 @@ them:
        registers the latest)
      - 44.4 ps
      - top-route-11, no ECO
+   * - port registers against their mean at SS, TT and FF, with clock
+       corrections in the ECO stage
+     - 67.4 ps at SS on one register of 4,549
+       (``u_hdr_cache.queue_valid[0]``), within the limit at TT and FF
+     - 44.4 ps
+     - top-eco-7, sign-off
    * - clock slew at TT
      - 80.3 ps on 24 pins (lane 6's quad slice)
      - 60 ps
      - top-route-11, no ECO
+   * - clock slew at TT, with clock corrections in the ECO stage
+     - within the limit in every mode
+     - 60 ps
+     - top-eco-7, sign-off
    * - flat timing with every tile in place, setup at SS and hold at FF
        (``make flat-timing``)
      - -153.4 and -12.6 ps on the top's own paths
@@ -88,6 +106,11 @@ them:
      - 79.1 and 49.8 ps
      - 44.4 ps
      - top-route-11, no ECO
+   * - port registers of both levels together against their mean, SS and FF,
+       with clock corrections in the ECO stage (``scripts/clock_skew.sh``)
+     - 56.2 and 49.1 ps
+     - 44.4 ps
+     - top-eco-7
 
 The quad inputs miss setup because the route stage's hold cells sit beside
 their loads, far from the port, and take their input at a 250 ps edge. The
@@ -96,6 +119,17 @@ placement estimates, so a tree balanced on the estimates parts on the routes.
 Flat timing passes across the boundary, with setup into the tiles +32.3 ps
 and out of them +63.6 ps at SS, and hold into the tiles +2.3 ps and out of
 them +6.6 ps at FF (record top-route-11).
+
+In top-eco-7 the clock corrections in the ECO stage (section "Clocks and port
+budgets") split seven slow clock leaves and swapped 111 tree cells to a faster
+flavour, and the sign-off's ``clocks`` check passed 22 of its 24 items,
+against 15 on top-eco-6. The clock slew passes in every mode and the port
+registers pass at TT and FF. At SS one port register
+(``u_hdr_cache.queue_valid[0]``) stays over the limit in ``func`` and
+``sleep``, and why it is late has not been traced. Run top-eco-6 stays the
+reference database of the top, because top-eco-7's routed changes miss setup
+by 47.8 ps at lane 5's quad inputs and the slew limit on 9 pins, with up to
+0.537 ns (section "Known limits").
 
 The project's UPF check (``make upf-check``) passes on top-route-11's final
 databases without an ECO, with all 1,648 tile outputs reaching the top
@@ -244,8 +278,17 @@ registers meet at the same mean. The clock-tree stage balances the tree on
 placement estimates at SS. Since top-route-11 it counts a tile at its pin
 plus its view's insertion delay plus 45 ps, because the top's register tree
 routed faster than its estimate while the trunk to the tile clock gates did
-not (record top-route-11). The recorded arrivals, at SS where the row names
-no corner:
+not (record top-route-11).
+
+On the routed and extracted top the ECO stage can correct the tree before it
+repairs the data paths (*Bugleweed-FBC specification*, section "Clock
+tree"). It splits slow leaves and brings late port registers towards their
+mean by threshold flavour swaps of tree cells, which change no wire. In
+top-eco-7 the swaps took the 4,547 port registers from 663.4 to 798.7 ps
+(mean 713.6 ps) to 655.8 to 727.4 ps (mean 697.9 ps) at SS, in the stage's
+own timing before its routing (record top-eco-7).
+
+The recorded arrivals, at SS where the row names no corner:
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +317,27 @@ no corner:
      - 751.8 ps (lane 5's quad pin register), against 664.4 ps for the mean
        of the port registers
      - top-route-11, sign-off
+   * - the top's latest port register, extracted wires, with clock corrections
+       in the ECO stage
+     - 723.5 ps (``u_hdr_cache.queue_valid[0]``), against 656.1 ps for the
+       mean of the port registers
+     - top-eco-7, sign-off
    * - the top's boundary registers in flat timing
      - 620.5 to 747.3 ps
      - top-route-11 (``make clock-skew``)
+   * - the top's boundary registers in flat timing, with clock corrections
+       in the ECO stage
+     - 618.1 to 727.8 ps
+     - top-eco-7 (``scripts/clock_skew.sh``)
    * - the tile's port registers against the top's boundary registers, SS
        and FF
      - mean +7.1 and +19.2 ps (the tile later), worst pair 98.5 and 81.2 ps
      - top-route-11 (``make clock-skew``)
+   * - the tile's port registers against the top's boundary registers, SS,
+       with clock corrections in the ECO stage
+     - mean +22.7 ps (the tile later), worst pair 92.6 ps. The record gives
+       no FF figures.
+     - top-eco-7 (``scripts/clock_skew.sh``)
    * - the tile's port registers against the tile's mean
      - 15.9 ps
      - release-3
@@ -653,11 +710,26 @@ Known limits
 * The top is not signed off (section "Status"). Its timing views are written
   from release-2, a database with negative setup and hold slack, and no view
   has been written from top-route-11.
-* The committed ECO stage does not complete on top-route-11. After its
-  flavour swaps its sizing repair stops on a segmentation fault in
+* The ECO stage of commit ``1e4b713`` does not complete on top-route-11.
+  After its flavour swaps its sizing repair stops on a segmentation fault in
   OpenROAD's global router callback, as in top-eco-4. The top's sign-off
-  figures are therefore those of the routed database without an ECO, not of
-  the committed flow.
+  figures that name top-route-11 are therefore those of the routed database
+  without an ECO. The ECO stage of commit ``0f0b678`` completes on the same
+  database (run top-eco-6), and so does the stage with the clock corrections
+  (run top-eco-7).
+* The clock corrections of the ECO stage are not in the reference database.
+  Their routed changes in top-eco-7 fail the sign-off's ``slack`` and
+  ``electrical`` checks. Setup at SS misses by up to 47.8 ps on 7 of 26,380
+  endpoints (``quad5_data[27]`` to its quad pin register), output setup misses
+  by 35.7 ps (``body4_addr[18]``), and hold misses by 0.7 ps at TT and 7.7 ps
+  at FF. Nine pins are over the slew limit of 0.32 ns at SS, with up to 0.537
+  ns on the scan connections between lane 5's quad pin registers, because the
+  stage's hold repair placed its new delay cells beside their loads, far from
+  the driving flop. Lane 5's quad inputs had met their budget only while their
+  registers were clocked late. Flat timing fails on the top's own paths (setup
+  -65.7 ps at SS on 58 endpoints, hold -7.7 ps at FF), and the ``levels``
+  check fails because that run's scratch folder held no run of the tile's own
+  sign-off (record top-eco-7).
 * In the top's views of release-2 the longest tree from ``clk_core`` is
   shorter than the shortest at every corner (340.5 against 458.5 ps at SS),
   which no tree can give. The cause has not been traced. Take the arrival at
