@@ -9,20 +9,21 @@ simulations and checks and by the runs of the flow. Every fix in the RTL is
 part of the specification, and every fix in the flow is part of its stages.
 Results are those of the latest run that covers each row. For the tile that
 is release-3, in which ``make signoff`` built and signed off the tile from a
-clean checkout of commit ``8a4ed48``. For the top it is top-route-11 (commit
-``1e4b713``), whose routed database was taken through the final stage, the
-sign-off and the own checks without an ECO, because the committed ECO stage
-stopped on a segmentation fault in OpenROAD. Its sign-off ends SIGNOFF FAIL
-with slack and clocks open. Its bench, coverage and mutant checks pass, and
-so does its gate-level simulation, which runs every bench run on the
-synthesized and the final netlist, when run again with the synthesized
-netlist in place. A row that rests on an older run names it and says what
-has not run on the current database. Run top-eco-6 took the same routed
-database through the ECO stage of commit ``0f0b678`` and is the reference
-database of the top. The rows on the clocks also give run top-eco-7, which
-took that database through the ECO stage with its clock corrections
-(commits ``f10984f`` and ``e964ced``). Its routed changes miss setup and slew,
-so it does not replace top-eco-6.
+clean checkout of commit ``8a4ed48``. For the top it is top-eco-6, the
+reference database, which took the routed database of top-route-11 (commit
+``1e4b713``) through the ECO stage of commit ``0f0b678``, the final stage,
+the GDS and the sign-off. The ECO stage of top-route-11's own
+commit had stopped on a segmentation fault in OpenROAD, so that run's
+sign-off figures are those of its routed database without an ECO. The whole
+sign-off of top-eco-6 ends SIGNOFF FAIL with 27 checks passed, ``clocks``
+open and ``record`` failed against release-2's recorded figures. Its bench,
+coverage and mutant checks pass, and so does its gate-level simulation,
+which runs every bench run on the synthesized and the final netlist. A row
+that rests on an older run names it and says what has not run on the current
+database. The rows on the clocks also give run top-eco-7, which took the same
+routed database through the ECO stage with its clock corrections (commits
+``f10984f`` and ``e964ced``). Its routed changes miss setup and slew, so it
+does not replace top-eco-6.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ so it does not replace top-eco-6.
        older slot's next subblock is not complete. The tile keeps one context
        for each slot.
      - ``fbc_top_tb +test=orders``, which passes on the RTL and on
-       top-route-11's netlists in its sign-off, and the Murphi lane model
+       top-eco-6's netlists in its sign-off, and the Murphi lane model
        (``make model``)
    * - DR-2
      - A credit loop of 18 cycles with ``ENTRIES`` = 4 moves four subblocks in
@@ -54,7 +55,7 @@ so it does not replace top-eco-6.
        cycles and passes in release-3's sign-off, and ``fbc_top_tb
        +test=workload`` at the committed ``ENTRIES`` = 4, the smallest
        accepted value (32.000 pixels per clock), whose goal passes in
-       top-route-11's sign-off
+       top-eco-6's sign-off
    * - DR-3
      - A subblock that ends mid-beat keeps its entry until later subblocks fill
        the beat. The loop reaches 21 cycles, and if the source pauses the last
@@ -80,8 +81,8 @@ so it does not replace top-eco-6.
      - The drain keeps the normal slot rules, and the lanes stop only when every
        slot is empty and all work is out.
      - ``fbc_top_tb +test=sleep`` and ``fbc_top_tb +test=drain_lanes_last``,
-       passing on top-route-11's netlists in its sign-off, and the Murphi
-       lane model
+       passing on top-eco-6's netlists in its sign-off, and the Murphi lane
+       model
    * - DR-6
      - The SoC drops ``pwr_sleep_req`` while ``VDD_SW`` is still falling. The
        sequencer sees ``pwr_good`` high, opens the clamps and unknowns reach the
@@ -91,11 +92,10 @@ so it does not replace top-eco-6.
        a fall while awake closes the clamps and sets ``rail_fault``, and a wake
        time-out sets ``wake_timeout``.
      - ``fbc_top_tb +test=sleep`` (early wake, fall while awake) and
-       ``fbc_top_tb +test=regs`` (wake time-out), passing on top-route-11's
+       ``fbc_top_tb +test=regs`` (wake time-out), passing on top-eco-6's
        netlists in its sign-off, and the four-state runs ``early_wake``,
        ``rail_fault`` and ``lost_rail`` of ``scripts/power_sim.sh``. These
-       pass on the RTL and on the final netlists of release-2
-       (``--netlist``), and have not run on top-route-11's netlists.
+       pass on the RTL and on top-eco-6's final netlists (``--netlist``).
    * - DR-7
      - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
        ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
@@ -105,12 +105,11 @@ so it does not replace top-eco-6.
      - ``pwr_*`` outputs follow the sequencer through synchronizers that
        ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
        low. The specification states what each reset alone does.
-     - ``fbc_top_tb +test=resets``, passing on top-route-11's netlists in
-       its sign-off, and ``scripts/scan_shift.sh``, which shifts through
-       every chain and checks that ``pwr_off_req`` stays low. It passes on
-       top-route-11's final netlists, the tile's and the top's, with all 21
-       chains in Verilator and in four-state Icarus. On release-2's
-       netlists chains 0 to 13 gave wrong bits (see R3-8).
+     - ``fbc_top_tb +test=resets``, passing on top-eco-6's netlists in its
+       sign-off, and ``scripts/scan_shift.sh``, which shifts through every
+       chain and checks that ``pwr_off_req`` stays low. It passes at both
+       levels on top-eco-6's final netlists, through all 21 chains. On
+       release-2's netlists chains 0 to 13 gave wrong bits (see R3-8).
    * - DR-8
      - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
        tag word before the first write lands and drops the first presence bit,
@@ -119,8 +118,8 @@ so it does not replace top-eco-6.
      - A header whose set is in the tag pipeline is stalled or given the
        pending tag word.
      - Murphi header-cache model (``make model``), and
-       ``fbc_top_tb +test=hdrcoll``, passing on top-route-11's netlists in
-       its sign-off
+       ``fbc_top_tb +test=hdrcoll``, passing on top-eco-6's netlists in its
+       sign-off
    * - DR-9
      - Top and tile each keep 0.45 ns of a crossing path, 0.90 ns against
        0.863 ns. Both levels pass alone while flat timing fails by 37 ps. The
@@ -135,9 +134,9 @@ so it does not replace top-eco-6.
        the top's own paths at +0.7 ps setup and +4.3 ps hold. On top-route-11
        without an ECO the top's own paths missed (see R3-12).
        ``scripts/clock_skew.sh`` fails on top-eco-6: the port registers of
-       both levels spread 80.0 ps at SS against 44.4 ps. On top-route-11 the
-       tiles' port registers were only 7.1 ps (SS) and 19.2 ps (FF) behind the
-       top's boundary registers on average (see R3-10 and R3-11). On
+       both levels spread 80.0 ps at SS against 44.4 ps, while the tiles'
+       port registers are only 6.4 ps (SS) and 18.9 ps (FF) behind the top's
+       boundary registers on average (see R3-10 and R3-11). On
        top-eco-7, with clock corrections in the ECO stage,
        ``scripts/clock_skew.sh`` still fails at 56.2 ps (SS) and 49.1 ps (FF).
        Flat timing fails there on the top's own paths (setup -65.7 ps at SS,
@@ -154,7 +153,7 @@ so it does not replace top-eco-6.
        raised estimate. The reasons are in the specification, section
        "Sizes", and in record tile-synth-1. No later record gives the counts.
        The sign-off ``size`` check passes on release-3's tile and on
-       top-route-11 when run with its synthesized netlist in place.
+       top-eco-6.
    * - DR-11
      - The fake SRAM Liberty charges about 6 mW for a regfile at speed, and
        sign-off adds the 3 mW estimate to it. Staging comes to 97 mW instead of
@@ -163,11 +162,11 @@ so it does not replace top-eco-6.
      - Flow and sign-off read a run-time copy of each SRAM Liberty with its
        internal power removed, and drop figures are marked as estimates.
      - ``scripts/sram_liberty.py`` writes the Liberty copies. The tile's
-       sign-off drop passes on release-3 (0.34% of VDD). The top's ``ir`` and
-       ``power`` checks pass on top-route-11, with each tile at its own run's
-       13.4 mW, but its record gives no figures. The last recorded figures
-       are release-2's, an older database: 184.3 mW at SS and a static drop
-       of 1.30, 1.71 and 1.74% on VDD, VDD_SW and VSS against 1.8%.
+       sign-off drop passes on release-3 (0.34% of VDD). The top's ``ir``
+       and ``power`` checks pass on top-eco-6, with a static drop of 1.30,
+       1.71 and 1.74% on VDD, VDD_SW and VSS against 1.8%, and its sign-off
+       gives 185.1 mW for the block. Release-2, an older database, gave
+       184.3 mW at SS.
    * - DR-12
      - A tile that ends in a 7-word partial beat completes it with beat 62, and
        the next incompressible tile's beat 0 follows at once, so a one-beat
@@ -192,8 +191,8 @@ so it does not replace top-eco-6.
      - A slot stops matching once all 64 of its quads are present. A later quad
        with the same coordinates opens the other slot or waits, and the older
        slot is replayed first.
-     - ``fbc_top_tb +test=orders``, passing on top-route-11's netlists in
-       its sign-off, and the Murphi lane model
+     - ``fbc_top_tb +test=orders``, passing on top-eco-6's netlists in its
+       sign-off, and the Murphi lane model
    * - R2-3
      - Two headers of one tile finish four cycles apart, one from each slot.
        A single header register loses one of them or stalls the tile while the
@@ -203,7 +202,7 @@ so it does not replace top-eco-6.
        context. Completion stalls only when that slot's previous header has
        not been sent.
      - ``fbc_tile_tb +test=slots``, passing in release-3's sign-off, and
-       ``fbc_top_tb +test=hdrcoll``, passing in top-route-11's
+       ``fbc_top_tb +test=hdrcoll``, passing in top-eco-6's
    * - R2-4
      - ``rst_core_n`` is pulsed alone with the rail up. A sequencer that waits
        for a rising edge of ``pwr_good`` never restarts the tiles, and one that
@@ -212,10 +211,9 @@ so it does not replace top-eco-6.
      - The sequencer resets to a clamped restart state with ``pwr_off_req``
        low. It accepts ``pwr_good`` held high for the settle time without an
        edge, and if ``pwr_good`` falls it stays clamped and starts again.
-     - ``fbc_top_tb +test=resets``, passing in top-route-11's sign-off, and
-       the four-state run ``core_reset`` of ``scripts/power_sim.sh``, which
-       passes on the RTL and on the final netlists of release-2 and has not
-       run on top-route-11's
+     - ``fbc_top_tb +test=resets``, passing in top-eco-6's sign-off, and the
+       four-state run ``core_reset`` of ``scripts/power_sim.sh``, which
+       passes on the RTL and on top-eco-6's final netlists
    * - R2-5
      - A subblock of 10 words, one with constant Y and every plane of Co, Cg
        and A, and one of opaque colour noise. With packing across subblocks
@@ -238,9 +236,8 @@ so it does not replace top-eco-6.
        because it would put an unbounded asynchronous path into every clamp
        and the always-on flops behind it.
      - four-state run ``rail_fault`` of ``scripts/power_sim.sh`` with the
-       eight-cycle lead, passing on the RTL and on the final netlists of
-       release-2. It has not run on top-route-11's netlists. On the RTL it
-       fails with ``+fault_lead=3``.
+       eight-cycle lead, passing on the RTL and on top-eco-6's final
+       netlists. On the RTL it fails with ``+fault_lead=3``.
    * - R3-2
      - Found on the global routes of run top-route-4. The power sequencer's
        counter missed setup by 69.5 ps at SS on 18 endpoints, because the
@@ -254,11 +251,12 @@ so it does not replace top-eco-6.
        when a quad taken before the close reopens the lanes.
      - ``fbc_top_tb +test=drain_lanes_last`` (a lane as the last to empty,
        the four-cycle window and a quad offered too late) and
-       ``fbc_top_tb +test=sleep``, both passing in top-route-11's sign-off,
+       ``fbc_top_tb +test=sleep``, both passing in top-eco-6's sign-off,
        and the top's sign-off timing. The counter (``u_pwr_seq.count``) had
-       +44.0 ps of setup at SS on release-2. No later record gives its slack,
-       and the worst setup paths of top-route-11 are the quad inputs of lanes
-       4 and 5.
+       +44.0 ps of setup at SS on release-2. No later record gives its slack.
+       The worst setup paths of top-route-11 were the quad inputs of lanes 4
+       and 5, and the worst setup on top-eco-6 is +6.7 ps at SS in ``func``
+       (``body4_data[5]``).
    * - R3-3
      - Found by ``scripts/check_upf.py`` on top-route-5. Nine of the 1,648
        tile outputs passed an always-on buffer ahead of their clamp (two scan
@@ -268,9 +266,10 @@ so it does not replace top-eco-6.
      - The flow places every clamp beside its tile pin and keeps repair off
        the nets from the tile outputs to the clamps. Setup repair makes no
        pin swaps, which would move a clamp's input net.
-     - ``scripts/check_upf.py`` (``make upf-check``), which passes on
-       top-route-11's final databases without an ECO with all 1,648
-       outputs reaching the top through their clamps alone.
+     - ``scripts/check_upf.py`` (``make upf-check``), which last ran on
+       top-route-11's final databases without an ECO and passes there with
+       all 1,648 outputs reaching the top through their clamps alone. It has
+       not run on top-eco-6.
    * - R3-4
      - Found at the top's clock tree. Synthesis merged the eight lanes' clamp
        enable flops into one, which drove the clamps of every tile across the
@@ -281,12 +280,11 @@ so it does not replace top-eco-6.
        chains.
      - ``scripts/check_upf.py``, which passes on top-route-11's final
        databases without an ECO with each lane's clamps on their own enable
-       flop. The
-       top's sign-off timing gave +31.2 ps of setup at SS on the worst path
-       from a clamp enable in release-2, and no later record gives it. With
-       the fix of R3-8, the top's RTL check and ``scripts/scan_shift.sh``
-       pass on top-route-11, and so does its equivalence check when run with
-       the synthesized netlist in place.
+       flop, and has not run on top-eco-6. The top's sign-off timing gave
+       +31.2 ps of setup at SS on the worst path from a clamp enable in
+       release-2, and no later record gives it. With the fix of R3-8, the
+       top's RTL and equivalence checks and ``scripts/scan_shift.sh`` pass on
+       top-eco-6.
    * - R3-5
      - Found while measuring source orders on the top bench. Two tiles
        interleaved quad by quad on a lane arrive together and share the
@@ -311,8 +309,8 @@ so it does not replace top-eco-6.
        ``test_mode`` after their clamps, so they stay low in functional use.
        The specification lists this RTL change in section "RTL freeze".
      - ``scripts/power_sim.sh --netlist`` (``make power-sim-netlist``), which
-       passes its six runs on release-2 with no bit masked. It failed all six
-       on top-route-6 and has not run on top-route-11.
+       passes its six runs on release-2 with no bit masked and on top-eco-6's
+       final netlists. It failed all six on top-route-6.
    * - R3-7
      - Found by comparing the flow's report of top-route-7 with timing on
        its extracted wires (record top-ir-1). The port budgets count from the
@@ -334,7 +332,8 @@ so it does not replace top-eco-6.
        reference from a tile register on top-route-10, which started its
        input delays about 100 ps late. With the tiles on the top's clock in
        top-route-11, flat timing and the sign-off agree within 10 ps on the
-       top's own paths (-153.4 against -143.8 ps).
+       top's own paths (-153.4 against -143.8 ps). On top-eco-6 flat timing
+       reads them 6 ps below the sign-off (+0.7 against +6.7 ps).
    * - R3-8
      - Found on release-2 by the top's sign-off equivalence and RTL checks and
        by the scan shift. Global placement copies each lane's clamp pass gate
@@ -351,9 +350,8 @@ so it does not replace top-eco-6.
        the other. Placement stops with an error unless exactly one input leads
        back (commit ``2967a55``).
      - The error stop in global placement, and the top's equivalence and RTL
-       checks and ``scripts/scan_shift.sh``. On top-route-11 the RTL check
-       and the scan shift pass, and the equivalence check passes when run
-       with the synthesized netlist in place. They first passed on the
+       checks and ``scripts/scan_shift.sh``. On top-eco-6 the RTL and
+       equivalence checks and the scan shift pass. They first passed on the
        flavour-only variant of top-route-10.
    * - R3-9
      - Found by the top's sign-off timing on release-2. The core reset
@@ -371,7 +369,7 @@ so it does not replace top-eco-6.
        path as a worst path, and ``signoff/pending`` no longer lists it.
      - The top's sign-off timing, open on release-2 at -61.0 ps. On the
        global routes of release-3 the worst setup path lay in the header
-       stage, and on top-route-11 the worst setup paths are the quad inputs
+       stage, and on top-route-11 the worst setup paths were the quad inputs
        of lanes 4 and 5. No later record gives this path's slack.
    * - R3-10
      - Found by flat timing and the clock check across both levels on
@@ -388,15 +386,17 @@ so it does not replace top-eco-6.
        pin plus its view's insertion delay plus 45 ps, and aims the groups at
        the latest tile where that is later than their 90th percentile
        (commits ``9bd4b7b`` to ``1e4b713``).
-     - ``scripts/clock_skew.sh`` and ``scripts/flat_timing.sh`` on
-       top-route-11. The tiles' port registers are 7.1 ps (SS) and 19.2 ps
+     - ``scripts/clock_skew.sh`` and ``scripts/flat_timing.sh``. On
+       top-route-11 the tiles' port registers were 7.1 ps (SS) and 19.2 ps
        (FF) behind the top's boundary registers on average, hold into the
-       tiles is met (+2.3 ps at FF), and flat timing agrees with the
-       sign-off within 10 ps on the top's own paths. Both checks still fail,
-       on R3-11 and R3-12. On top-eco-7, with clock corrections in the ECO
-       stage, the tiles' port registers are 22.7 ps behind the top's boundary
-       registers on average at SS (worst pair 92.6 ps), and both checks fail
-       there too.
+       tiles was met (+2.3 ps at FF), and flat timing agreed with the
+       sign-off within 10 ps on the top's own paths. On top-eco-6, which
+       keeps that tree, the tiles' port registers are 6.4 ps (SS) and
+       18.9 ps (FF) behind on average and flat timing passes, while
+       ``scripts/clock_skew.sh`` still fails on R3-11. On top-eco-7, with
+       clock corrections in the ECO stage, the tiles' port registers are
+       22.7 ps behind the top's boundary registers on average at SS (worst
+       pair 92.6 ps), and both checks fail there too.
    * - R3-11
      - Found on top-route-11. Long clock nets route far slower than their
        placement estimates (the trunk's root net 39.2 ps on the estimates and
@@ -411,10 +411,11 @@ so it does not replace top-eco-6.
        routed tree before its data repairs, by splitting slow leaves and by
        flavour swaps of the tree cells above late port registers (commit
        ``f10984f``).
-     - The sign-off ``clocks`` check, open on top-route-11: port registers
-       87.4 ps from their mean at SS against 44.4 ps, and clock slew 80.3 ps
-       at TT on 24 pins against 60 ps. ``scripts/clock_skew.sh``, failing on
-       top-route-11 at 79.1 ps (SS) and 49.8 ps (FF). On top-eco-7 the clock
+     - The sign-off ``clocks`` check, open on top-eco-6 (15 of 24 items),
+       which keeps top-route-11's tree. There the port registers are 87.8 ps
+       from their mean at SS against 44.4 ps, and the clock slew is 80.4 ps
+       at TT on 24 pins against 60 ps. ``scripts/clock_skew.sh`` fails on
+       top-eco-6 at 80.0 ps (SS) and 50.4 ps (FF). On top-eco-7 the clock
        corrections of the ECO stage split seven leaves and swapped 111 tree
        cells, and ``clocks`` passes 22 of its 24 items. The clock slew passes
        in every mode and the port registers pass at TT and FF. The check stays

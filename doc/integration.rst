@@ -12,22 +12,22 @@ chip. Port behaviour, registers and the encoded format are in the
 specification*.
 
 Every figure below names the run that measured it. Records of the runs are
-kept with the project, and ``record top-route-11`` refers to the record of
-that name. The tile's figures come from release-3, in which ``make signoff``
-built the tile from a clean checkout of commit ``8a4ed48`` and signed it off.
-The top's figures come from top-route-11 (commit ``1e4b713``), the latest
-routed database of the top, which was taken through the final stage and the
-sign-off without an ECO. Where no later run measured a figure, it comes from
-release-2 (commit ``ccf5104``) or an earlier run, and the row says that the
-database is not the current one.
+kept with the project, and ``record top-eco-6`` refers to the record of that
+name. The tile's figures come from release-3, in which ``make signoff`` built
+the tile from a clean checkout of commit ``8a4ed48`` and signed it off.
 
-Two later runs took top-route-11's routed database through the ECO stage, the
-final stage and the sign-off. Run top-eco-6 (commit ``0f0b678``) leaves the
-clock tree as it was, and it is the reference database of the top. Run
-top-eco-7 (commits ``f10984f`` and ``e964ced``) adds clock corrections to
-the ECO stage. Its clock figures are given beside top-route-11's and name
-record top-eco-7, and section "Status" says why it does not replace
-top-eco-6.
+The top's reference database is top-eco-6. That run took the routed and
+extracted database of top-route-11 (commit ``1e4b713``) through the ECO stage
+of commit ``0f0b678``, the final stage, the GDS and the sign-off. Some of
+the top's figures come from top-route-11 itself, the routed database before
+that ECO, and the row then names it. Where no later run measured a figure, it comes from release-2
+(commit ``ccf5104``) or an earlier run, and the row says that the database is
+not the current one.
+
+Run top-eco-7 (commits ``f10984f`` and ``e964ced``) took the same routed
+database through an ECO stage that adds clock corrections. Its clock figures
+are given beside those of top-eco-6 and top-route-11 and name record
+top-eco-7, and section "Status" says why it does not replace top-eco-6.
 
 ``make handoff`` last ran in release-2 and wrote the views from that run's
 tile and top. Both levels have been routed again since, so the views that you
@@ -41,22 +41,25 @@ The tile is signed off. Release-3 ends SIGNOFF PASS in the ``func``,
 ``sleep`` and ``shift`` modes (26 checks), and ``signoff run --release``
 passes on it (28 checks).
 
-The top is not signed off. In top-route-11 it was routed with no violation
-left by the router. The committed ECO stage then took setup at SS to -28.2 ps
-by flavour swaps, and its sizing repair stopped on a segmentation fault in
-OpenROAD's global router callback, so that run has no final database from the
-flow. The routed database was instead taken as the ECO's output, through
-the final stage, the GDS and the sign-off in a scratch folder, with
-release-3's tile in place. That sign-off ends SIGNOFF FAIL with 23 checks
-passed and with slack and clocks open. The ``equiv``, ``gatesim`` and ``size``
-checks failed only because the folder held no synthesized netlist, and pass
-when run again with it. The ``electrical`` check failed only on a pending row
-with nothing left under it, because no pin is over the slew, capacitance or
-fanout limit. The ``record`` check compares against release-2's recorded
-figures. The drop, power, DRC, LVS and RTL checks pass. Of the project's own
-checks, the scan shift passes on this database, and flat timing and the clock
-check across both levels fail. The open items, as ``signoff/pending`` lists
-them:
+The top is not signed off. Its reference database is top-eco-6, in which
+the ECO stage of commit ``0f0b678`` took top-route-11's routed database from
+-144.2 ps of setup at SS to +8.4 ps in the flow's own timing. The stage
+swapped 1,273 cells to faster flavours, sized five cells and repaired hold
+with 16 cells. It then routed only the 47 nets that it had changed, with
+62,846 wires held and checked unchanged and no violation left by the router.
+
+The whole sign-off of top-eco-6 ends SIGNOFF FAIL with 27 checks passed,
+``clocks`` open and ``record`` failed. The ``slack`` check passes in the
+``func``, ``sleep`` and ``shift`` modes at SS and FF. The worst setup is
++6.7 ps at SS in ``func`` (``body4_data[5]``) and +5.8 ps in ``sleep``, and
+the worst hold is +4.3 ps at FF and +10.6 ps at SS in every mode. The
+``electrical``, ``equiv``, ``gatesim``, ``power``, ``ir``, ``rtl``, DRC, LVS,
+``routing`` and ``levels`` checks pass among others. The ``record`` check
+compares against release-2's recorded figures and fails on the cell area, the
+excepted endpoints, the wire length and the setup slack, which is now better
+than recorded. Of the project's own checks, flat timing and the scan shift
+pass on top-eco-6, and the clock check across both levels fails. The open
+items, as ``signoff/pending`` lists them:
 
 .. list-table::
    :header-rows: 1
@@ -65,23 +68,11 @@ them:
      - Figure
      - Limit
      - Run
-   * - setup at SS, own paths of the top
-     - -143.8 ps, 294 endpoints (the quad inputs of lanes 4 and 5)
-     - 0
-     - top-route-11, no ECO
-   * - output setup at SS
-     - -79.9 ps, 57 endpoints (``body4_addr``)
-     - 0
-     - top-route-11, no ECO
-   * - hold at FF and at SS
-     - -12.6 ps at FF (lane 6's staging SRAM write data), -0.4 ps at SS
-     - 0
-     - top-route-11, no ECO
    * - port registers against their mean at SS, TT and FF
-     - 87.4, 76.5 and 67.1 ps (659 of 4,549 over at SS, lane 5's quad pin
+     - 87.8, 76.9 and 67.4 ps (659 of 4,549 over at SS, lane 5's quad pin
        registers the latest)
      - 44.4 ps
-     - top-route-11, no ECO
+     - top-eco-6, sign-off
    * - port registers against their mean at SS, TT and FF, with clock
        corrections in the ECO stage
      - 67.4 ps at SS on one register of 4,549
@@ -89,36 +80,59 @@ them:
      - 44.4 ps
      - top-eco-7, sign-off
    * - clock slew at TT
-     - 80.3 ps on 24 pins (lane 6's quad slice)
+     - 80.4 ps on 24 pins (lane 6's quad slice)
      - 60 ps
-     - top-route-11, no ECO
+     - top-eco-6, sign-off
    * - clock slew at TT, with clock corrections in the ECO stage
      - within the limit in every mode
      - 60 ps
      - top-eco-7, sign-off
-   * - flat timing with every tile in place, setup at SS and hold at FF
-       (``make flat-timing``)
-     - -153.4 and -12.6 ps on the top's own paths
-     - 0
-     - top-route-11, no ECO
    * - port registers of both levels together against their mean, SS and FF
-       (``make clock-skew``)
-     - 79.1 and 49.8 ps
+       (``scripts/clock_skew.sh``)
+     - 80.0 and 50.4 ps
      - 44.4 ps
-     - top-route-11, no ECO
+     - top-eco-6
    * - port registers of both levels together against their mean, SS and FF,
        with clock corrections in the ECO stage (``scripts/clock_skew.sh``)
      - 56.2 and 49.1 ps
      - 44.4 ps
      - top-eco-7
 
-The quad inputs miss setup because the route stage's hold cells sit beside
-their loads, far from the port, and take their input at a 250 ps edge. The
-clock items come from long clock nets that route far slower than their
+The clock items come from long clock nets that route far slower than their
 placement estimates, so a tree balanced on the estimates parts on the routes.
-Flat timing passes across the boundary, with setup into the tiles +32.3 ps
-and out of them +63.6 ps at SS, and hold into the tiles +2.3 ps and out of
-them +6.6 ps at FF (record top-route-11).
+The ECO stage of top-eco-6 leaves top-route-11's tree as it was, and the items
+stay open there.
+
+Before that ECO, top-route-11 missed setup at SS by 143.8 ps on 294 endpoints
+at the quad inputs of lanes 4 and 5, because the route stage's hold cells sit
+beside their loads, far from the port, and take their input at a 250 ps edge.
+The swaps and sizing of top-eco-6 close those paths. Flat timing
+(``scripts/flat_timing.sh``) on top-eco-6's final netlists with release-3's
+tile passes in every mode at SS and FF. Its worst slack in ``func`` by class
+of path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at FF
+   * - into the tiles
+     - +32.3 ps
+     - +2.3 ps
+   * - out of the tiles
+     - +64.5 ps
+     - +5.9 ps
+   * - inside the tiles
+     - +9.2 ps
+     - +7.2 ps
+   * - the top's own paths
+     - +0.7 ps
+     - +4.3 ps
+
+The top's own paths come out 6 ps below the sign-off's +6.7 ps, because flat
+timing takes the port budgets' reference register over the registers of both
+levels.
 
 In top-eco-7 the clock corrections in the ECO stage (section "Clocks and port
 budgets") split seven slow clock leaves and swapped 111 tree cells to a faster
@@ -131,13 +145,14 @@ reference database of the top, because top-eco-7's routed changes miss setup
 by 47.8 ps at lane 5's quad inputs and the slew limit on 9 pins, with up to
 0.537 ns (section "Known limits").
 
-The project's UPF check (``make upf-check``) passes on top-route-11's final
-databases without an ECO, with all 1,648 tile outputs reaching the top
-through their clamps, each lane's clamps on their own enable flop, and
-894,251 checks in all. The four-state power simulation on the final
-netlists (``make power-sim-netlist``) was last run on release-2, where all
-six runs pass, and has not run on top-route-11. Expect the top's views to
-change when the open items are closed.
+The project's UPF check (``make upf-check``) has not run on top-eco-6. It
+last ran on top-route-11's final databases without an ECO, where it passes
+with all 1,648 tile outputs reaching the top through their clamps, each
+lane's clamps on their own enable flop, and 894,251 checks in all. The
+four-state power simulation on the final netlists (``make
+power-sim-netlist``) passes all six runs on top-eco-6's final netlist with
+release-3's tile netlist. Expect the top's views to change when the open
+items are closed.
 
 Outline and layers
 ------------------
@@ -163,7 +178,7 @@ Outline and layers
      - top-place-1
    * - channels between the tiles of a row
      - 10.908 um at the widest, no cell
-     - release-2 (``make fbc_top-channels``), not run on top-route-11
+     - release-2 (``make fbc_top-channels``), not run on top-eco-6
    * - tile outline
      - 137.70 x 68.85 um
      - tile-place-1, unchanged in release-2 (9,480.65 um2)
@@ -278,7 +293,8 @@ registers meet at the same mean. The clock-tree stage balances the tree on
 placement estimates at SS. Since top-route-11 it counts a tile at its pin
 plus its view's insertion delay plus 45 ps, because the top's register tree
 routed faster than its estimate while the trunk to the tile clock gates did
-not (record top-route-11).
+not (record top-route-11). The ECO stage of top-eco-6 leaves that tree as it
+was.
 
 On the routed and extracted top the ECO stage can correct the tree before it
 repairs the data paths (*Bugleweed-FBC specification*, section "Clock
@@ -314,9 +330,9 @@ The recorded arrivals, at SS where the row names no corner:
        to 7
      - top-route-11
    * - the top's latest port register, extracted wires
-     - 751.8 ps (lane 5's quad pin register), against 664.4 ps for the mean
+     - 752.8 ps (lane 5's quad pin register), against 665 ps for the mean
        of the port registers
-     - top-route-11, sign-off
+     - top-eco-6, sign-off
    * - the top's latest port register, extracted wires, with clock corrections
        in the ECO stage
      - 723.5 ps (``u_hdr_cache.queue_valid[0]``), against 656.1 ps for the
@@ -331,8 +347,8 @@ The recorded arrivals, at SS where the row names no corner:
      - top-eco-7 (``scripts/clock_skew.sh``)
    * - the tile's port registers against the top's boundary registers, SS
        and FF
-     - mean +7.1 and +19.2 ps (the tile later), worst pair 98.5 and 81.2 ps
-     - top-route-11 (``make clock-skew``)
+     - mean +6.4 and +18.9 ps (the tile later), worst pair 99.6 and 81.3 ps
+     - top-eco-6 (``scripts/clock_skew.sh``)
    * - the tile's port registers against the top's boundary registers, SS,
        with clock corrections in the ECO stage
      - mean +22.7 ps (the tile later), worst pair 92.6 ps. The record gives
@@ -361,7 +377,7 @@ The recorded arrivals, at SS where the row names no corner:
 The tile clock pins of lanes 4 to 7 trail those of lanes 0 to 3 because the
 trunk's root net routes its east branch far slower than its estimate. No run
 since release-2 has recorded the arrivals at TT and FF or written the views,
-so those rows describe an older database than top-route-11.
+so those rows describe an older database than top-eco-6.
 
 The spread of the port registers against their mean, for the top alone and
 for both levels together, is in section "Status".
@@ -429,7 +445,7 @@ bits inverted. The tile's chains hold 3,665 and 3,664 flops on the netlist
 of tile-route-7 (record tile-route-4). No later record gives the lengths.
 Hold ``test_mode`` high in scan shift. It opens the clamps for the tile
 chains and keeps ``pwr_off_req`` low. The scan shift passes through all 21
-chains on top-route-11's final netlist. In release-2's netlists, which the
+chains on top-eco-6's final netlists. In release-2's netlists, which the
 hand-off views hold, the clamps of lanes 0 to 6 do not open this way
 (section "Known limits").
 
@@ -498,6 +514,9 @@ It is the workload of every power and drop figure below.
    * - the whole block at SS, every tile and SRAM included
      - 184.3 mW
      - release-2, not the current database
+   * - the whole block, as the sign-off reports it
+     - 185.1 mW
+     - top-eco-6, sign-off
    * - one tile at SS
      - 13.40 mW
      - release-3
@@ -505,10 +524,10 @@ It is the workload of every power and drop figure below.
      - 3 mW a regfile (16), 4 mW the header data SRAM, 1 mW the tag SRAM
      - *Bugleweed-FBC specification*, section "Power domains and supply"
 
-The block's figure counts each tile with the power of its own sign-off run and
+Release-2's figure counts each tile with the power of its own sign-off run and
 each SRAM with its estimate, so it is an estimate too. The ``power`` check
-passes on top-route-11, with each tile counted at its own run's 13.4 mW, but
-its record gives no total for the block.
+passes on top-eco-6 (4 of 4 items). Its record gives the sign-off's total
+but not its corner or how the tiles are counted in it.
 
 The static drop limit is 3% at 1.25 times peak-load power, which is 2.4% at
 peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
@@ -527,16 +546,13 @@ peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
    * - top, VDD, VDD_SW and VSS
      - 1.30%, 1.71% and 1.74%
      - 1.8%
-     - release-2, not the current database
+     - top-eco-6, sign-off
    * - both levels added, VDD_SW and VSS
      - 2.05% and 2.00%
      - 2.4%
-     - release-2's top with the tile's drops, which release-3 repeats
+     - top-eco-6's top with release-3's tile
 
-The ``ir`` check passes on every rail of top-route-11 (3 of 3 items, within
-1.8%), but its record gives no drop figures, so the top's figures above stay
-those of release-2. The bump map and the grid have not changed since
-release-2, and top-route-11 was built with both.
+The ``ir`` check passes on every rail of top-eco-6 (3 of 3 items).
 
 Power handshake
 ---------------
@@ -554,12 +570,10 @@ The cycle counts below are those of the *Bugleweed-FBC interface*, section
 itself, so every ``quadL_ready`` falls at most four cycles after the drain
 condition holds, and a cancelled drain holds every ready low for four cycles.
 The top bench's ``sleep`` and ``drain_lanes_last`` runs check both counts.
-They pass on the RTL, and on the synthesized and final netlists of
-top-route-11 in the sign-off gate-level simulation (20 items, run again with
-the synthesized netlist in place). No run record gives the counts at the top's
-ports with routed delays. The four-state power simulation passes its six runs
-on the RTL and on the final netlists of release-2, and has not run on
-top-route-11's.
+They pass on the RTL, and on the synthesized and final netlists of top-eco-6
+in the sign-off gate-level simulation (20 of 20 items). No run record gives
+the counts at the top's ports with routed delays. The four-state power
+simulation passes its six runs on the RTL and on top-eco-6's final netlists.
 
 Power-down
 ~~~~~~~~~~
@@ -696,27 +710,28 @@ mode of the top is its own file read ahead of the functional one
 (``fbc_top_sleep.sdc`` then ``fbc_top_func.sdc``).
 
 The views were last written in release-2, from that run's tile and top. The
-tile has since been rebuilt in release-3, whose tile views top-route-11's
-sign-off read, and the top was routed again in top-route-11. No ``make
-handoff`` has run on either. The final database of top-route-11 lies in a
-scratch folder, because the committed ECO stage stopped before it wrote its
-output. The functional constraints have also changed since release-2, so
-that the multicycle to the scan outputs covers ``scan_out[20:16]`` alone
-(commit ``43d8a37``), and a new ``make handoff`` copies them as committed.
+tile has since been rebuilt in release-3, and the top's reference database is
+now top-eco-6, which holds release-3's tile. No ``make handoff`` has run on
+either, so the views that you receive are still release-2's. The final
+databases of top-eco-6 lie in a copy of top-route-11's build folder, in which
+``make`` ran its ECO, final and GDS stages. The functional constraints have
+also changed since release-2, so that the multicycle to the scan outputs
+covers ``scan_out[20:16]`` alone (commit ``43d8a37``), and a new ``make
+handoff`` copies them as committed.
 
 Known limits
 ------------
 
 * The top is not signed off (section "Status"). Its timing views are written
   from release-2, a database with negative setup and hold slack, and no view
-  has been written from top-route-11.
+  has been written from top-eco-6.
 * The ECO stage of commit ``1e4b713`` does not complete on top-route-11.
   After its flavour swaps its sizing repair stops on a segmentation fault in
   OpenROAD's global router callback, as in top-eco-4. The top's sign-off
   figures that name top-route-11 are therefore those of the routed database
   without an ECO. The ECO stage of commit ``0f0b678`` completes on the same
-  database (run top-eco-6), and so does the stage with the clock corrections
-  (run top-eco-7).
+  database (run top-eco-6, the reference database), and so does the stage
+  with the clock corrections (run top-eco-7).
 * The clock corrections of the ECO stage are not in the reference database.
   Their routed changes in top-eco-7 fail the sign-off's ``slack`` and
   ``electrical`` checks. Setup at SS misses by up to 47.8 ps on 7 of 26,380
@@ -747,9 +762,8 @@ Known limits
   and RTL checks fail, and the scan shift gives wrong bits on chains 0 to 13.
   Do not use release-2's netlists, which are the hand-off netlists, for
   test-mode work such as pattern generation or scan simulation. The flow is
-  fixed (commit ``2967a55``). On top-route-11 the RTL check passes, the
-  equivalence check passes when run with the synthesized netlist in place,
-  and the scan shift passes through all 21 chains.
+  fixed (commit ``2967a55``). On top-eco-6 the RTL and equivalence checks
+  pass in the sign-off, and the scan shift passes through all 21 chains.
 * A source that interleaves pairs of tiles quad by quad does not hold 32
   pixels per clock, because a slot is released only after its sixteenth
   subblock is read. In subblock order such a pair reaches 30.567 pixels per
