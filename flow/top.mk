@@ -4,8 +4,10 @@ top_settings := flow/top/settings.tcl
 top_env := SETTINGS=$(top_settings) OUT_DIR=build/fbc_top
 top_logs := build/fbc_top/logs
 # Detailed routing of the top takes most of its run: 2 h 20 min at 8 threads
-# on top-route-10, with 22.6 GB at its peak. Its stages are pinned to 12.
-TOP_ROUTE_THREADS ?= 12
+# on top-route-10, with 22.6 GB at its peak, and 2 h 25 min at 12 threads in
+# release-3. Nothing else runs beside it, so its stages are pinned to 14 of
+# the machine's 15 cores.
+TOP_ROUTE_THREADS ?= 14
 top_route_backend := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS)
 top_rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fbc_top.json)
 # The flow reads the functional constraints alone; the other modes are sign-off's
