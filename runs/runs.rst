@@ -689,3 +689,13 @@ ideal clocks.
      - 0
      - n/a
      - top-eco-7
+   * - release-4
+     - both
+     - ``make signoff`` from a clean checkout of ``9e31f92``; tile SIGNOFF PASS and release PASS (setup +7.5 ps, hold +7.2 ps at FF); top routed with 0 router violations, ECO stage repairing when recorded
+     - -135.9 (top, extracted, before the ECO)
+     - -2,808.6 (top, extracted, before the ECO)
+     - -13.6 (top, FF, extracted, before the ECO)
+     - 0
+     - 0
+     - n/a
+     - release-4

@@ -7,13 +7,13 @@ fbc_tile,core_area_um2,9039.16
 fbc_tile,die_area_um2,9480.65
 fbc_tile,excepted_endpoints,0
 fbc_tile,exceptions,4
-fbc_tile,hold_slack_ns,0.007955
+fbc_tile,hold_slack_ns,0.007158
 fbc_tile,period_ns,0.888
-fbc_tile,power_mw,13.3978
-fbc_tile,setup_slack_ns,0.016252
+fbc_tile,power_mw,13.3968
+fbc_tile,setup_slack_ns,0.007534
 fbc_tile,synth_cells,31260
 fbc_tile,timed_endpoints,44634
-fbc_tile,wire_length_um,207596
+fbc_tile,wire_length_um,207529
 fbc_top,bench_pixels_per_cycle,32
 fbc_top,cell_area_um2,8544.87
 fbc_top,core_area_um2,118487

@@ -22,10 +22,11 @@ The design is **not signed off**. The RTL was frozen at commit `69e24fb`
 and changed twice since, each for a report or a failing test (specification,
 section "RTL freeze").
 
-The tile is signed off: release-3 (commit `8a4ed48`, a clean-checkout
+The tile is signed off: release-4 (commit `9e31f92`, a clean-checkout
 `make signoff` whose top did not finish within its session) ends SIGNOFF
-PASS in `func`, `sleep` and `shift` (26 checks), and `signoff run
-signoff/fbc_tile.toml --release` passes on it (28 checks).
+PASS in `func`, `sleep` and `shift` (27 checks), and `signoff run
+signoff/fbc_tile.toml --release` passes on it (28 checks), as on
+release-3 (commit `8a4ed48`) before it.
 
 The top's best routed database is top-eco-6: top-route-11's routed top
 (commit `1e4b713`, release-3's tile and placement) taken through the ECO
@@ -68,10 +69,24 @@ margin before routing (+5.0 / +3.5 ps), and its routing then stopped in
 OpenROAD with a double free, because four cells on the nets to route had
 no pin access to copy; so it has no final database yet.
 
-Records: `runs/top-eco-7.rst`, `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
+release-4's top runs the flow of commit `9e31f92`, whose ECO stage
+spreads its hold cells between driver and loads, moves a cell without a
+pin-access class to the nearest sites with one (the cause of top-route-12's
+routing crash), and runs a second time on its own routed result where the
+first pass misses. Up to its detailed routing it comes close to
+top-route-12, whose stages before the ECO it shares (on the global routes
+before detailed routing: setup -185.6 ps and TNS -5,053 ps against
+-185.1 ps and -4,656 ps, tile clock pins 408.5 to 437.2 ps in both). It was
+routed with no router violation (113.2 min of detailed routing at 14
+threads), and its extracted top misses setup by 135.9 ps at SS (TNS
+-2,808.6 ps on 84 endpoints) and hold by 13.6 ps at FF. Its ECO stage was
+repairing when this README was written, so the stage's routing and second
+pass and the top's sign-off have not run on it.
+
+Records: `runs/release-4.rst`, `runs/top-eco-7.rst`, `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
 `runs/top-route-11.rst`; layout `runs/top-eco-6-layout.png`.
 
-Figures below come from release-3 (commit `8a4ed48`) for the tile,
+Figures below come from release-4 (commit `9e31f92`) for the tile,
 top-eco-6 (top-route-11's routed top through the ECO of commit `0f0b678`),
 top-eco-7 (the same routed top through the ECO of commits `f10984f` and
 `e964ced`) or top-route-11 (commit `1e4b713`, without an ECO) for the top's layout
@@ -81,10 +96,10 @@ bench figures come from the top's sign-off in release-2.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup after extraction, tile, SS / TT / FF | 0.888 ns, WNS 0 | +9.2 / +148.4 / +203.4 ps | release-3 |
-| Hold after extraction, tile, FF | 0 | +7.2 ps | release-3 |
+| Core clock, setup after extraction, tile, SS / TT / FF | 0.888 ns, WNS 0 | +7.5 / +148.2 / +202.5 ps | release-4 |
+| Hold after extraction, tile, FF | 0 | +7.2 ps | release-4 |
 | Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | release-3 |
-| Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | release-3 |
+| Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | release-4 |
 | Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | +6.7 ps (+5.8 ps in `sleep`) / +4.3 ps, every mode | top-eco-6 (sign-off) |
 | Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | PASS in every mode: top's paths +0.7 / +4.3 ps; into the tiles +32.3 / +2.3 ps; out of them +64.5 / +5.9 ps; inside them +9.2 / +7.2 ps | top-eco-6 (`scripts/flat_timing.sh`) |
 | Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
@@ -97,17 +112,17 @@ bench figures come from the top's sign-off in release-2.
 | Tile size, `ENTRIES` 4 to 7 | about 23,000 cells | 31,260 cells at `ENTRIES` = 4 | release-2 |
 | Top size | about 17,000 cells | 42,002 cells | release-2 |
 | Top power at SS, peak load | | 184.3 mW | release-2 |
-| Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-3 |
+| Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-3 (release-4: 0.34% worst) |
 | Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.30%, 1.71%, 1.74% | top-eco-6 |
 | Static IR drop, both levels added, VDD_SW / VSS | 2.4% | 2.05%, 2.00% | top-eco-6 with release-3's tile |
 | DRC and LVS, tile and top | clean | clean | release-2 |
-| Tile power at SS, workload | | 13.40 mW | release-3 |
+| Tile power at SS, workload | | 13.40 mW | release-4 |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-2 (top) |
 | Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
 | Port registers, top, against their mean at SS / TT / FF | 44 ps | 87.8 / 76.9 / 67.4 ps (659 of 4,549 over at SS); with the ECO's clock corrections 67.4 ps at SS on one register, TT and FF pass | top-eco-6; top-eco-7 (sign-off) |
 | Clock slew, top, TT | 60 ps | 80.4 ps on 24 pins; passes with the ECO's clock corrections | top-eco-6; top-eco-7 (sign-off) |
 | Port registers of both levels together, SS / FF | 44 ps | 80.0 / 50.4 ps (top-eco-6); 56.2 / 49.1 ps (top-eco-7) | `scripts/clock_skew.sh` |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-3, and `--release` PASS); top not signed off: on top-eco-6 27 checks pass, `slack`, `electrical`, DRC, LVS and `levels` among them, `clocks` is open and `record` fails against release-2's figures; on top-eco-7 `clocks` has 22 of 24 items and `slack` and `electrical` fail | release-3, top-eco-6, top-eco-7 |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-4 and release-3, and `--release` PASS on both); top not signed off: on top-eco-6 27 checks pass, `slack`, `electrical`, DRC, LVS and `levels` among them, `clocks` is open and `record` fails against release-2's figures; on top-eco-7 `clocks` has 22 of 24 items and `slack` and `electrical` fail | release-4, top-eco-6, top-eco-7 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
 | Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
 | Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | top-eco-6 |
@@ -179,20 +194,23 @@ Open:
   signal nets
 * top-eco-7's routed changes: setup -47.8 ps at lane 5's quad inputs and
   slew up to 0.537 ns at 9 pins, where the ECO's hold repair put delay
-  cells beside their loads; the ECO stage does not yet spread them as the
-  routing stage does, nor run its repairs again on its own routes
+  cells beside their loads; commit `f5b414c` spreads them as the routing
+  stage does and runs the stage again on its own routes where it misses,
+  but no top has reached that stage yet
 * top-route-12's ECO: OpenROAD's router, when it finds pin access itself on
   a database with held wiring, ends in a corrupted heap after 0 violations;
-  commit `e964ced` lets every cell copy access from a class (top-eco-7),
-  but top-route-12's ECO has not run again with it
+  commit `f5b414c` moves each cell without a pin-access class to the
+  nearest sites with one (tried on a routed tile, where a new cell moved
+  one site and took a class), but no top ECO has run with it
 * input port paths lose about 70 ps to the 5% derates at the top's 700 ps
   insertion delay (top-route-12: `hdr_ready` -151.9 ps before the ECO,
   through a hold cell on the input's shared net); the ECO's swaps and
   sizing closed them on top-eco-6, and on top-route-12 ahead of its routing
-* a release: `signoff run --release` passes on the tile (release-3) and has
-  not run on the top, which is not signed off
+* a release: `signoff run --release` passes on the tile (release-3,
+  release-4) and has not run on the top, which is not signed off
 * a clean-checkout `make signoff` that completes within one session: at
-  release-3's pace it needs eight hours or more (record release-3)
+  release-3's pace it needs eight hours or more (records release-3 and
+  release-4; release-4's top reached its ECO stage after five hours)
 * the flow is not repeatable across machines: the tile of release-3 differs
   from release-2's (setup +9.2 against +16.3 ps) with identical inputs
 * pairs of tiles interleaved quad by quad reach 30.6 pixels per clock, because
