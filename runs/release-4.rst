@@ -14,8 +14,9 @@ routing and ECO stages to 14 threads.
 
 The machine ran at release-3's pace (tile to GDS in 107.4 minutes against
 95.7), so the run could not finish within a session. The top was routed
-with no router violation at 08:07 and its ECO stage was repairing when
-this record was written. This record gives what the run reached.
+with no router violation at 08:07, and its ECO stage had met every margin
+on its estimates and was routing the changed nets when this record was
+written. This record gives what the run reached.
 
 Tile
 ----
@@ -184,18 +185,40 @@ stage's clock corrections, from its log:
      - 0
      - 0
 
+The stage then ran to the end of its repairs (23.2 min):
+
+.. code-block:: text
+
+   eco: after flavour swaps, setup at SS: worst -15.9 ps, total -105.8 ps, 14 endpoints failing
+   sizing: 4 cells sized up, 12 sizes refused for hold or other paths
+   hold: 57 new hold buffers spread between their drivers and loads
+   eco: after hold repair, setup at SS: worst -53.1 ps, total -94.5 ps, 2 endpoints failing
+   eco: after hold repair and flavour swaps, setup at SS: worst 4.0 ps, total 0.0 ps, 0 endpoints failing
+   eco: after hold repair and flavour swaps, hold at FF: worst 5.1 ps, total 0.0 ps, 0 endpoints failing
+   eco: 65 cells added, 594 resized (590 of them in flavour alone), 0 moved, 6 removed
+   eco: 152 nets to route again
+   eco route: pin access of 69 placed, moved or resized cells taken from their class, 261 through another flavour, 1 without a class
+   eco route: 176 nets to route, 61401 wires held
+   eco route: a routed pin's cell has no class, so the router finds pin access itself
+
+The repairs met every margin on the estimates. One cell was still without
+a pin-access class after the move step, which printed no move, so either
+one of its nets kept a held wire or no free site within reach had a class;
+which of the two was not traced, since the stage does not name the cell.
+The router therefore started its own pin access, the mode that crashed on
+top-route-12, and was running when the record was written.
+
 The port registers on the extracted wires lie from 60.8 ps before to
 38.1 ps after their mean in the stage's own timing, and 23 flavour swaps of
-tree cells bring the late side to 29.8 ps. The stage's flavour swaps,
-sizing, hold repair, routing and the decision on its second pass had not
-run when the record was written.
+tree cells bring the late side to 29.8 ps. The stage's routing and the decision on its second pass had not finished
+when the record was written.
 
 Not run
 -------
 
-The run was stopped at the end of its session. Not reached: the top's
-ECO stage (so neither the pin-access moves nor the second pass of commit
-``f5b414c`` has run on a top), the final stage, the top's GDS, its
+The run was stopped at the end of its session. Not reached: the end of
+the top's ECO routing and the decision on a second pass of commit
+``f5b414c``, the final stage, the top's GDS, its
 sign-off and ``--release``, and the own checks (scan shift, flat timing,
 clock skew, channels, UPF, hand-off, and both four-state simulations).
 The tile's scan shift and flat timing need the top's final database, so

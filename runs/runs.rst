@@ -691,7 +691,7 @@ ideal clocks.
      - top-eco-7
    * - release-4
      - both
-     - ``make signoff`` from a clean checkout of ``9e31f92``; tile SIGNOFF PASS and release PASS (setup +7.5 ps, hold +7.2 ps at FF); top routed with 0 router violations, ECO stage repairing when recorded
+     - ``make signoff`` from a clean checkout of ``9e31f92``; tile SIGNOFF PASS and release PASS (setup +7.5 ps, hold +7.2 ps at FF); top routed with 0 router violations; ECO repairs met the margins on estimates (setup +4.0 ps, hold +5.1 ps at FF), its routing running when recorded
      - -135.9 (top, extracted, before the ECO)
      - -2,808.6 (top, extracted, before the ECO)
      - -13.6 (top, FF, extracted, before the ECO)

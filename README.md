@@ -79,8 +79,11 @@ before detailed routing: setup -185.6 ps and TNS -5,053 ps against
 -185.1 ps and -4,656 ps, tile clock pins 408.5 to 437.2 ps in both). It was
 routed with no router violation (113.2 min of detailed routing at 14
 threads), and its extracted top misses setup by 135.9 ps at SS (TNS
--2,808.6 ps on 84 endpoints) and hold by 13.6 ps at FF. Its ECO stage was
-repairing when this README was written, so the stage's routing and second
+-2,808.6 ps on 84 endpoints) and hold by 13.6 ps at FF. Its ECO stage met
+every margin on its estimates (setup +4.0 ps, hold +5.1 ps at FF, 152 nets
+to route), but one cell was left without a pin-access class, so the router
+started its own pin access, the mode that crashed on top-route-12; that
+routing was running when this README was written, so the stage's second
 pass and the top's sign-off have not run on it.
 
 Records: `runs/release-4.rst`, `runs/top-eco-7.rst`, `runs/top-eco-6.rst`, `runs/top-route-12.rst`,
@@ -201,7 +204,8 @@ Open:
   a database with held wiring, ends in a corrupted heap after 0 violations;
   commit `f5b414c` moves each cell without a pin-access class to the
   nearest sites with one (tried on a routed tile, where a new cell moved
-  one site and took a class), but no top ECO has run with it
+  one site and took a class), but on release-4's top one cell was still
+  left without a class, for a cause not yet traced
 * input port paths lose about 70 ps to the 5% derates at the top's 700 ps
   insertion delay (top-route-12: `hdr_ready` -151.9 ps before the ECO,
   through a hold cell on the input's shared net); the ECO's swaps and
