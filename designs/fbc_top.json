@@ -76,7 +76,8 @@
       "+test=regs +seed=6",
       "+test=hdrcoll +seed=7",
       "+test=hdrqueue +seed=8",
-      "+test=drain_lanes_last +seed=9"
+      "+test=drain_lanes_last +seed=9",
+      "+test=regreset +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -413,8 +413,10 @@ data. Its acknowledge returns through an ``fbc_sync2`` on ``reg_clk``, and
 is sampled only after the synchronized request or acknowledge that follows it,
 and these paths are bounded by a maximum delay of one core period.
 
-The holding registers have no reset, so a register-domain reset cannot change
-an access that the core is performing. The acknowledge synchronizer resets to
+The holding registers on both sides have no reset: a register-domain reset
+cannot change an access that the core is performing, and a core reset cannot
+clear read data that the core read before it while its acknowledge is still
+crossing. The acknowledge synchronizer resets to
 one, so after a register-domain reset alone the port waits for a stale
 acknowledge to drop before it starts a new access.
 

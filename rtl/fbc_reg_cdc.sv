@@ -121,17 +121,22 @@ module fbc_reg_cdc
   assign access_address = hold_address;
   assign access_write_data = hold_write_data;
 
-  // Keep the read data until the next access, so it is stable while the
-  // register side samples it
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cross_acknowledge <= 1'b0;
-      hold_read_data <= '0;
     end else if (access_valid) begin
       cross_acknowledge <= 1'b1;
-      hold_read_data <= access_read_data;
     end else if (!request_sync) begin
       cross_acknowledge <= 1'b0;
+    end
+  end
+
+  // Keep the read data until the next access, so it is stable while the
+  // register side samples it. It has no reset, so that a core reset cannot
+  // clear a value read before it while its acknowledge is still crossing.
+  always_ff @(posedge core_clk) begin
+    if (access_valid) begin
+      hold_read_data <= access_read_data;
     end
   end
 

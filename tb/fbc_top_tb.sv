@@ -1054,7 +1054,10 @@ module fbc_top_tb;
     // register port handshake
     if (reg_reset_edges >= 4 && reg_ack) fail("reg_ack high during register reset");
     if (rst_reg_n && reg_reset_edges == 0) begin
-      if (reg_ack && !last_ack && core_reset_reg_edges >= 3) fail("reg_ack rose during core reset");
+      // An access that the core performed before a core reset is acknowledged
+      // as usual, within four reg_clk cycles after rst_core_n falls; this
+      // check sees a rise one edge after it happens.
+      if (reg_ack && !last_ack && core_reset_reg_edges >= 6) fail("reg_ack rose more than four reg_clk cycles into a core reset");
       if (reg_ack && !last_ack && !reg_req) fail("reg_ack rose without a request");
       if (last_ack && !reg_ack && reg_req) fail("reg_ack dropped before reg_req");
       if (last_ack && reg_ack && reg_rdata != last_rdata) fail("reg_rdata changed while reg_ack was high");
@@ -2175,6 +2178,59 @@ module fbc_top_tb;
     flush_and_check();
   endtask
 
+  // A read of ID with rst_core_n falling at each core cycle from the first
+  // core edge that sees reg_req high to past the edge where reg_ack rises, for
+  // a short and a long core reset. Every acknowledged read must return ID.
+  localparam int SWEEP_OFFSETS = 32;
+
+  task automatic run_regreset();
+    logic [31:0] value;
+    int first_edge;
+    int ack_offset;
+    int resets;
+    int lengths [2] = '{8, 40};
+
+    // an undisturbed read, to place the acknowledge inside the sweep
+    reg_post(1'b0, REG_ID, '0);
+    wait (reg_req === 1'b1);
+    @(posedge clk_core);
+    first_edge = core_cycle;
+    while (reg_ack !== 1'b1) @(posedge clk_core);
+    ack_offset = core_cycle - first_edge;
+    reg_wait(value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %h without a reset", value));
+    $display("core cycle %0d: reg_ack rose %0d core cycles after the first edge that saw reg_req", core_cycle,
+             ack_offset);
+    if (ack_offset + 4 > SWEEP_OFFSETS) begin
+      fail($sformatf("reg_ack rose %0d core cycles after the request, past the %0d-cycle sweep", ack_offset,
+                     SWEEP_OFFSETS));
+    end
+
+    resets = 0;
+    foreach (lengths[k]) begin
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        reg_post(1'b0, REG_ID, '0);
+        wait (reg_req === 1'b1);
+        @(posedge clk_core);
+        repeat (offset) @(posedge clk_core);
+        core_reset(lengths[k], 1'b0);
+        resets++;
+        reg_wait(value);
+        if (value != ID_VALUE) begin
+          fail($sformatf("ID reads %h with rst_core_n falling %0d core cycles after the request, held %0d cycles",
+                         value, offset, lengths[k]));
+        end
+      end
+    end
+    $display("core cycle %0d: %0d reads of ID across a core reset", core_cycle, resets);
+
+    // the port and the lanes work as usual after the last reset
+    expect_open(release_cycle, "the last core reset of the sweep");
+    reg_expect(REG_SETTLE, 32'd256, '1);
+    traffic_round(0, FAMILY_MIXED);
+    drain(4000, "traffic after the core resets");
+  endtask
+
   // register checks as a table: write, or read under a mask
   localparam int CHECKS = 64;
   bit check_write [CHECKS];
@@ -2700,6 +2756,7 @@ module fbc_top_tb;
       "backpressure": run_backpressure();
       "sleep": run_sleep();
       "resets": run_resets();
+      "regreset": run_regreset();
       "regs": run_regs();
       "hdrcoll": run_hdrcoll();
       "hdrqueue": run_hdrqueue();
