@@ -292,7 +292,8 @@ does not replace top-eco-6.
        subblock is read. Such a pair reaches 30.567 pixels per clock in
        subblock order and about 17.6 in random quad order.
      - minor
-     - None. The requirements allow these orders, and no data is lost. The
+     - None yet. The requirement's rate of 32 pixels per clock applies to
+       these orders, and the miss is open. No data is lost. The
        specification, section "Source orders", lists the orders that hold
        32 pixels per clock.
      - ``fbc_top_tb +test=workload`` and ``+test=orders`` hold 32.000 for

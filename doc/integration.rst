@@ -563,7 +563,9 @@ Treat ``pwr_sleep_req`` as a four-phase request. Hold it high until
 ``pwr_sleep_ack`` rises, and keep it low until ``pwr_sleep_ack`` falls. Switch
 ``VDD_SW`` off only while ``pwr_off_req`` is high, and report the rail on
 ``pwr_good``. Both inputs pass two-flop synchronizers into the core clock, and
-both outputs follow the sequencer two ``reg_clk`` edges later.
+both outputs follow the sequencer two ``reg_clk`` edges later. At power-up both
+outputs are undefined until ``rst_core_n`` has been low for three core cycles
+and two ``reg_clk`` edges have followed.
 
 The cycle counts below are those of the *Bugleweed-FBC interface*, section
 "Power handshake". The sequencer registers each lane's empty flag again beside
@@ -646,9 +648,9 @@ That sum is derived from the register definitions, not measured. A level of
 ``pwr_good`` that never fell is not trusted, and a fall during the settle
 count starts it again. ``SETTLE``, ``RESET_HOLD``, ``STAGGER`` and
 ``WAKE_TIMEOUT`` are registers of the register port (*Bugleweed-FBC
-interface*, section "Register port"). If ``pwr_good`` does not rise within
-``WAKE_TIMEOUT`` units of 16 core cycles, ``STATUS.wake_timeout`` is set, and
-the sequencer goes on waiting.
+interface*, section "Register port"). The sequencer sets
+``STATUS.wake_timeout`` when ``pwr_good`` stays low too long during the wait
+(*Bugleweed-FBC interface*, section "Power handshake") and goes on waiting.
 
 Rail fault
 ~~~~~~~~~~

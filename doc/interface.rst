@@ -205,9 +205,10 @@ Tile header
    * - Bits
      - Field
    * - ``6s+5 : 6s``
-     - size of subblock s in words (5 to 31 coded, 32 raw), s = 0 to 15
+     - size of subblock s in words (5 to 31 coded, 32 raw, 0 for a subblock
+       lost in a rail fault), s = 0 to 15
    * - 102:96
-     - body length in beats, 16 to 64
+     - body length in beats, 16 to 64, less after a rail fault
    * - 103
      - zero
    * - 127:104
@@ -229,9 +230,12 @@ on the others:
 
 A header whose place in a resident line is already filled overwrites it. Headers
 are inserted one at a time, in the order that they are granted by the tile
-arbiter. Two headers of one line, or of one set, that finish in the same cycle
-in two tiles are both inserted, in either order. A write-back and a new header
-for the same line never mix. The header that completed a line is in that
+arbiter. Headers of different lanes go in by round-robin grant, whatever order
+they finished in, so a tile index drawn on two lanes can leave either header.
+Draw a tile index on one lane, or on another only after ``HEADERS`` has counted
+the earlier draw's header. Two headers of one line, or of one set, that finish
+in the same cycle in two tiles are both inserted, in either order. A write-back
+and a new header for the same line never mix. The header that completed a line is in that
 line's write-back, and a later header of the line opens it again. A header that
 evicts a line is not in the old line's write-back: it opens its own line once
 the old one has been read out.
@@ -239,7 +243,13 @@ the old one has been read out.
 A flush writes back every valid line and leaves the cache empty. Headers that
 arrive during a flush either join a line before it is written back or are held
 until the flush is done, and none is lost. ``CONTROL.flush`` reads 1 until the
-last line of the flush has been taken on ``hdr_*``.
+last line of the flush has been taken on ``hdr_*``. A write of 1 while a flush
+runs adds nothing to it. Write 1 again once ``CONTROL.flush`` reads 0 to flush
+what came in meanwhile.
+
+A flush does not wait for headers still held in the tiles. To write back a
+frame, wait until ``HEADERS`` has counted its headers, then write
+``CONTROL.flush``.
 
 Register port
 -------------
@@ -290,11 +300,14 @@ ignores the upper half.
      - RW
      - 16
      - bits 7:0, core cycles that a tile's clock runs with its reset held
+       (the hold)
    * - 0x05
      - ``STAGGER``
      - RW
      - 32
-     - bits 7:0, core cycles between the restarts of two tiles
+     - bits 7:0, core cycles between the restarts of two tiles (the gap). The
+       hold and the gap each last one cycle more than the value, so 0 is
+       allowed.
    * - 0x06
      - ``WAKE_TIMEOUT``
      - RW
@@ -309,9 +322,13 @@ ignores the upper half.
      - ``LINES``
      - RO
      - 0
-     - count of lines written back, wraps at 2^32
+     - count of lines written back, wraps at 2^32. ``LINES`` counts a line
+       once its first beat has been taken on ``hdr_*``, and no later than its
+       last beat.
 
-Other indices read 0 and ignore writes.
+Bits outside a register's fields read 0. Other indices read 0 and ignore
+writes. A write to ``SETTLE``, ``RESET_HOLD`` or ``STAGGER`` applies at once,
+also to a count under way.
 
 Power handshake
 ---------------
@@ -346,10 +363,14 @@ cycles, the reset is released and ``STAGGER`` cycles pass. It then opens the
 clamps, loads every lane's credits and drops ``pwr_sleep_ack``, and the lanes
 accept quads.
 
-A ``pwr_good`` that does not rise within ``WAKE_TIMEOUT`` sets
-``STATUS.wake_timeout``. The sequencer goes on waiting. A ``pwr_good`` that
-falls while the tiles are awake closes the clamps within five core cycles,
-stops the tile clocks, asserts the tile resets and sets ``STATUS.rail_fault``.
+``STATUS.wake_timeout`` is set once ``pwr_good`` has been low for
+``WAKE_TIMEOUT`` units of 16 core cycles in all during one wait. A value of 0
+sets it in the first cycle of the wait with ``pwr_good`` low. The sequencer
+goes on waiting.
+
+A ``pwr_good`` that falls while the tiles are awake closes the clamps within
+five core cycles, stops the tile clocks, asserts the tile resets and sets
+``STATUS.rail_fault``.
 The fall passes a two-flop synchronizer and two registers before it reaches the
 clamps, so ``pwr_good`` must fall at least eight core cycles (7.1 ns) before
 ``VDD_SW`` leaves its operating range. A tile output that becomes unknown
@@ -377,15 +398,22 @@ Resets
        wake. Headers held in the cache are dropped, not written back. From the
        fourth core clock edge after ``rst_core_n`` falls until the lanes are
        opened again, ``quadL_ready``, ``bodyL_valid`` and ``hdr_valid`` are
-       low. A register access made during it is acknowledged
-       after it ends, on the reset values.
+       low. During it no register access is performed. An access made during
+       it is acknowledged after it ends, on the reset values, and an access
+       that the core performed before it is acknowledged as usual. A write
+       acknowledged within four ``reg_clk`` cycles after ``rst_core_n`` falls
+       may have been undone by the reset. ``pwr_sleep_ack`` falls with
+       ``pwr_off_req``, so power the rail again. A request still high is
+       served as a new sleep once the tiles are awake.
    * - ``rst_reg_n`` alone
      - Resets the register-port handshake. ``reg_ack`` is low from the third
        ``reg_clk`` edge after ``rst_reg_n`` falls until it rises, since the
-       reset is synchronized. A write whose request the core domain had already seen takes
-       effect, and one that it had not seen is dropped. The registers, the
-       sequencer and ``pwr_sleep_ack`` and ``pwr_off_req`` keep their values,
-       so the rail never moves.
+       reset is synchronized. A write whose request the core domain had
+       already seen takes effect, and one that it had not seen is dropped. A
+       request still high when ``rst_reg_n`` rises is performed as a new
+       access, so a write that the core had already performed is performed
+       again. The registers, the sequencer and ``pwr_sleep_ack`` and
+       ``pwr_off_req`` keep their values, so the rail never moves.
    * - both
      - as ``rst_core_n``
 
@@ -485,7 +513,7 @@ entry. It reaches no other logic, so the tile's path from that pin is as short
 as that of a registered input.
 
 When both finished-header registers are full, the header of the tile that
-completed first leaves first, so that a tile drawn twice in succession leaves
-the newer header in the cache. A tile's header is finished when its subblock 15
-starts compaction, so the order between the header on ``hdr_*`` and the last
-body beats of that tile is free.
+completed first leaves first, so that a tile drawn twice in succession on one
+lane leaves the newer header in the cache. A tile's header is finished when its
+subblock 15 starts compaction, so the order between the header on ``hdr_*`` and
+the last body beats of that tile is free.

@@ -8,7 +8,9 @@ two levels. The always-on top, ``fbc_top``, takes 2x2 RGBA8 quads on eight
 lanes, stages them and replays them as 4x4 subblocks to eight encoder tiles.
 The encoder tile, ``fbc_tile``, is one hardened partition placed eight times on
 a switched rail. The top returns the compressed bodies and the merged tile
-headers to the crossbar. The block sustains 32 pixels per clock.
+headers to the crossbar. The block sustains 32 pixels per clock when every
+lane sends its tiles one after another or interleaves them by subblock
+(section "Source orders").
 
 What you see at the ports and registers, the quad and body formats and the
 outcome of every collision are given in the *Bugleweed-FBC interface*. This
@@ -47,9 +49,9 @@ three quads, which is the only way a lane refuses a quad while it is open. The
 ready flop keeps a place for a quad taken in the cycle that the slice stops,
 so the three registers still take one quad a cycle.
 
-Each slot keeps a flag that is set when its 64th quad is written. A full slot
-no longer matches, so a later quad with the same tile index opens the other
-slot or waits. The presence map stays set until the slot is released, and it is
+Each slot keeps a flag that is set when the last of its 64 positions is first
+written. A full slot no longer matches, so a later quad with the same tile
+index opens the other slot or waits. The presence map stays set until the slot is released, and it is
 cleared only when the slot opens again.
 
 Replay and slots
@@ -168,10 +170,10 @@ pair's first quads wait for the slots (6 cycles a pair in the measurement). In
 a random order most subblocks of both tiles complete late, so the replay of a
 pair overlaps little with its arrival.
 
-Both losing orders are allowed by the requirements and lose no data, and a
-source that pauses or completes no subblock loses throughput in the same way.
-The design keeps the release rule of the contract and frees a slot only after
-its sixteenth subblock has been read.
+The requirements allow both losing orders, and their rate of 32 pixels per
+clock applies to them, so both miss that rate, and the miss is open. No data
+is lost. The design keeps the release rule of the contract and frees a
+slot only after its sixteenth subblock has been read.
 
 Encoder tile
 ------------
@@ -340,7 +342,8 @@ grant at the ``hdr_gnt`` pin is registered, and the first of the four 32-bit
 beats is at the ``hdr_*`` pins in the second cycle after the grant cycle. A
 grant that arrives while a header is being sent is dropped. When both
 finished-header registers are full, the one that finished first is sent first,
-so a tile drawn twice in succession leaves the newer header in the cache.
+so a tile drawn twice in succession on one lane leaves the newer header in
+the cache.
 
 The tile's ``idle`` is registered. It is high when no beat is at the
 ``sb_valid`` pin or in the input register, no entry is busy, the compactor and
@@ -483,9 +486,9 @@ reset does.
      - open
      - running
      - 0
-     - after four cycles with the lanes closed, either still empty (to
-       ``CLOCKS_OFF``, clamps closed) or not (lanes reopened, to ``DRAIN``
-       or ``OPEN``)
+     - after four cycles with the lanes closed, either still empty with
+       ``pwr_sleep_req`` high (to ``CLOCKS_OFF``, clamps closed) or not (lanes
+       reopened, to ``DRAIN`` or ``OPEN``)
    * - ``CLOCKS_OFF``
      - closed
      - clocks stopped
@@ -610,9 +613,12 @@ synchronizers alone, so ``pwr_sleep_ack`` and ``pwr_off_req`` keep following the
 sequencer.
 
 No port accepts a transfer while the logic behind it is in reset.
-``quadL_ready`` stays low until the lanes open, ``bodyL_valid`` and
-``hdr_valid`` are low, and ``reg_ack`` stays low while either domain of the
-register port is in reset. The first transfer after a reset ends is taken
+``quadL_ready`` stays low until the lanes open, and ``bodyL_valid`` and
+``hdr_valid`` are low. ``reg_ack`` stays low while ``rst_reg_n`` holds the
+register side in reset. During a core reset no access is performed, and an
+access that the core performed before it is acknowledged as usual. A write
+acknowledged within four ``reg_clk`` cycles after ``rst_core_n`` falls may have
+been undone by the reset. The first transfer after a reset ends is taken
 normally, so a register request raised in the first ``reg_clk`` cycle after
 ``rst_reg_n`` is released is performed.
 

@@ -105,7 +105,7 @@ bench figures come from the top's sign-off in release-2.
 | Port registers, tile, against their mean at SS | 44 ps | 15.9 ps | release-4 |
 | Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | +6.7 ps (+5.8 ps in `sleep`) / +4.3 ps, every mode | top-eco-6 (sign-off) |
 | Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | PASS in every mode: top's paths +0.7 / +4.3 ps; into the tiles +32.3 / +2.3 ps; out of them +64.5 / +5.9 ps; inside them +9.2 / +7.2 ps | top-eco-6 (`scripts/flat_timing.sh`) |
-| Throughput, top | 32 pixels per clock | 32.000 | `fbc_top_tb +test=workload` |
+| Throughput, top | 32 pixels per clock | 32.000 on the workload, 17.562 in the worst order measured (pairs of tiles interleaved quad by quad at random), a miss | `fbc_top_tb +test=workload`, and that run changed to the order (specification, section "Source orders") |
 | Throughput, one tile | 4 pixels per clock | 4.000 | `fbc_tile_tb +test=workload` |
 | Subblock transit, body ready high | 16 cycles | 15 (workload), 16 (worst run) | every `fbc_tile_tb` run |
 | Credit from the tile | 12 cycles | 12 | every `fbc_tile_tb` run |
@@ -217,9 +217,10 @@ Open:
   release-4; release-4's top reached its ECO stage after five hours)
 * the flow is not repeatable across machines: the tile of release-3 differs
   from release-2's (setup +9.2 against +16.3 ps) with identical inputs
-* pairs of tiles interleaved quad by quad reach 30.6 pixels per clock, because
-  a slot is released only after its sixteenth subblock is read (the
-  specification lists the source orders that hold 32)
+* pairs of tiles interleaved quad by quad at random reach about 17.6 pixels
+  per clock (17.562 and 17.833), and in subblock order 30.567, which misses
+  the required 32 because a slot is released only after its sixteenth
+  subblock is read (the specification lists the source orders that hold 32)
 
 ## Using it
 
