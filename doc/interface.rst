@@ -365,8 +365,9 @@ accept quads.
 
 ``STATUS.wake_timeout`` is set once ``pwr_good`` has been low for
 ``WAKE_TIMEOUT`` units of 16 core cycles in all during one wait. A value of 0
-sets it in the first cycle of the wait with ``pwr_good`` low. The sequencer
-goes on waiting.
+sets it in the first cycle of the wait with ``pwr_good`` low, and a value
+written below the count already reached sets it in the next cycle of the wait
+with ``pwr_good`` low. The sequencer goes on waiting.
 
 A ``pwr_good`` that falls while the tiles are awake closes the clamps within
 five core cycles, stops the tile clocks, asserts the tile resets and sets
