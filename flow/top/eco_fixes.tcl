@@ -42,10 +42,19 @@ proc worst_slack {delay corner} {
 }
 
 # Larger drive strengths of a kit cell in its own flavour that the flow may
-# use and that keep its pin names, smallest first
+# use and that keep its pin names, smallest first. Only a size that a placed
+# cell already has in some flavour is offered, since a cell whose layout no
+# routed cell shares has no pin access to copy, and the router's own pin
+# access ends in a corrupted heap on the top's held wiring.
 proc larger_sizes {master} {
   if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> function flavour]} {
     return {}
+  }
+  if {![info exists ::layouts_in_use]} {
+    set ::layouts_in_use [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set ::layouts_in_use [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}] 1
+    }
   }
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -59,7 +68,7 @@ proc larger_sizes {master} {
           [$candidate getWidth] <= [$master getWidth]} {
         continue
       }
-      set usable 1
+      set usable [dict exists $::layouts_in_use [regsub {_(R|L|SL)$} $name {}]]
       foreach pattern $::synth_dont_use {
         if {[string match $pattern $name]} {
           set usable 0

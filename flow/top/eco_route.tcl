@@ -60,6 +60,18 @@ lassign [copy_pin_access [routed_placements $out/$eco_in.odb]] swapped relaid mi
 puts "eco route: pin access of [llength $relaid] placed, moved or resized cells taken from their class,\
   [expr {[llength $swapped] / 2}] through another flavour, [llength $missing] without a class"
 
+# Route the nets of cells moved to a class, whose wires the move took off
+set still_held {}
+foreach net $held {
+  if {[$net getWire] eq "NULL"} {
+    dict set routed [$net getName] $net
+  } else {
+    lappend still_held $net
+  }
+}
+puts "eco route: [expr {[llength $held] - [llength $still_held]}] nets of moved cells to route again"
+set held $still_held
+
 # Route again the signal nets whose wires lie on the M1 of a placed, moved
 # or resized cell, or where the first via of one of its routed pins lands.
 # The router holds every other wire and never sees a short between two held

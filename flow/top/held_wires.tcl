@@ -406,19 +406,29 @@ proc box_free {boxes inst x1 y1 x2 y2} {
 
 # Move a cell whose master, orientation and track offsets have no class to
 # the nearest free sites, within three rows and eight sites, where a cell
-# of one of its flavours has pin access to copy. Only a cell all of whose
-# signal nets are to be routed moves, since a held wire would lose its pin.
-# The router's own pin access, which it starts for a cell without a class,
+# of one of its flavours has pin access to copy. The wires of its signal
+# nets are taken off, so that they are routed again to the new pins. A
+# cell on a clock net with wires stays, since clock wires are held. The
+# router's own pin access, which it starts for a cell without a class,
 # ended in a corrupted heap on top-route-12's held wiring. Returns whether
-# the cell moved.
+# the cell moved, and prints why where it did not.
 proc nudge_to_class {inst classes boxes_name} {
   upvar $boxes_name boxes
   set block [ord::get_db_block]
+  set wired {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[on_clock $net]} {
+      puts "held wires: [$inst getName] ([[$inst getMaster] getName]) stays, on held clock net [$net getName]"
       return 0
     }
+    lappend wired $net
   }
   set master [$inst getMaster]
   set name [$master getName]
@@ -466,10 +476,15 @@ proc nudge_to_class {inst classes boxes_name} {
     $inst setLocation $x $y
     $inst setDoNotTouch $dont_touch
     lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}] $inst]
-    puts [format "held wires: [$inst getName] ($name) moved %.3f um to (%.3f, %.3f) %s for a class of its pin access" \
-      [ord::dbu_to_microns $distance] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
+    foreach net $wired {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "held wires: [$inst getName] ($name) moved %.3f um to (%.3f, %.3f) %s for a class of its pin access,\
+      %d wired nets to route again" [ord::dbu_to_microns $distance] [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] $orient [llength $wired]]
     return 1
   }
+  puts "held wires: [$inst getName] ($name) stays, [llength $candidates] sites of a class within reach and none free"
   return 0
 }
 
@@ -549,6 +564,7 @@ proc copy_pin_access {placements} {
       }
     }
     if {$mate eq ""} {
+      puts "held wires: [$inst getName] ($name, $offsets) has no class of pin access"
       lappend missing $inst
       continue
     }
