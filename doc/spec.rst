@@ -1316,3 +1316,9 @@ The changes since the freeze are these:
        top-route-5 and top-route-6 found ``scan_out[15:0]`` unknown in
        functional use once the clamps open, because each tile chain ends in a
        flop without reset.
+   * - The core's held read data in ``fbc_reg_cdc`` has no reset, like the
+       register side's holding registers.
+     - Failing test: a read of ``ID`` whose acknowledge was crossing when
+       ``rst_core_n`` fell returned 0x00000000, because the core reset
+       cleared the held word before the register side sampled it (top
+       bench run ``regreset``).
