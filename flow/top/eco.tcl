@@ -405,9 +405,14 @@ puts "eco: [dict size $changed_nets] nets to route again"
 
 # Release the clock holds and write the repaired top for its routing,
 # which runs in a session of its own because the detailed router needs
-# most of the memory
+# most of the memory. The cells are released too: a second pass that read
+# them still held took none of them into its hold repair, which then
+# stopped on a scan input with every load held (RSZ-3009, release-5).
 foreach net $held_nets {
   $net setDoNotTouch 0
+}
+dict for {name inst} $held_cells {
+  $inst setDoNotTouch 0
 }
 write_db $out/${eco_out}_repaired.odb
 puts [format "eco: wrote ${eco_out}_repaired.odb after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
