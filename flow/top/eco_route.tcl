@@ -102,6 +102,32 @@ foreach via [$tech getVias] {
 }
 set covering [lsort -unique [concat [nets_over_boxes $held $cell_boxes M1 $tables] \
   [nets_over_boxes $held [access_boxes $access_pins $first_via] M2 $tables]]]
+
+# Route again the signal nets with a held M2 wire over an M2 pin of such a
+# cell. The router checks no held shape against a pin: in release-5 a held
+# M2 wire crossed the M2 pin of an XNOR2x1 resized and moved under it, and
+# only the sign-off's LVS found the short.
+set relaid_names {}
+foreach inst $relaid {
+  lappend relaid_names [$inst getName]
+}
+set over_pins [nets_over_boxes $held [pin_boxes $relaid M2] M2 $tables]
+foreach net $over_pins {
+  if {![on_clock $net]} {
+    continue
+  }
+  set own 0
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $relaid_names [[$iterm getInst] getName]] >= 0} {
+      set own 1
+    }
+  }
+  if {!$own} {
+    error "eco route: held clock net [$net getName] over an M2 pin of a placed, moved or resized cell"
+  }
+}
+set covering [lsort -unique [concat $covering $over_pins]]
+puts "eco route: [llength $over_pins] held nets over M2 pins of placed, moved or resized cells"
 set clocks_held {}
 foreach net $covering {
   if {[on_clock $net]} {

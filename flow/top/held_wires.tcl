@@ -637,6 +637,43 @@ proc access_boxes {iterms via} {
   return $boxes
 }
 
+# Boxes of the pin shapes on a layer of the given cells, widened by the
+# spacing kept around an access via
+proc pin_boxes {insts layer_name} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+          switch $orient {
+            R0 {}
+            MX {lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2}
+            MY {lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2}
+            R180 {
+              lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+              lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            }
+            default {error "held wires: [$inst getName] has orientation $orient"}
+          }
+          lappend boxes [list [expr {$x0 + $x1 - 17}] [expr {$y0 + $y1 - 17}] [expr {$x0 + $x2 + 17}] \
+            [expr {$y0 + $y2 + 17}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # Stop on a held clock wire with M1 or a first via inside a placed or
 # resized cell. The router checks no held shape against a cell, so such a
 # short would stay unseen, and clock nets are never routed again.
