@@ -699,3 +699,13 @@ ideal clocks.
      - 0
      - n/a
      - release-4
+   * - release-5
+     - both
+     - ``make signoff`` from a clean checkout of ``b627e21`` brought to ``657a18d``; tile SIGNOFF PASS and release PASS (setup +17.3 ps, hold +8.3 ps at FF); top routed with 0 router violations, two ECO passes; top sign-off: setup -0.7 ps at SS on ``hdr_ready`` (3 endpoints), clocks pass (port registers 30.1 ps at SS), LVS and DRC clean after the M2-pin fix; SIGNOFF FAIL with 27 passed (slack, and clocks only for its stale pending row)
+     - -0.7 (top, sign-off)
+     - -0.9 (top, sign-off)
+     - +5.6 (top, FF, ECO stage's timing)
+     - 0
+     - 0
+     - 119,154
+     - release-5
