@@ -106,25 +106,27 @@ module fbc_reg_cdc
     .data_out (acknowledge_sync)
   );
 
-  // core clock side
-  fbc_sync2 #(
-    .RESET_VALUE (1'b0)
-  ) u_request_sync (
+  // core clock side. A core reset reaches neither the request synchronizer
+  // nor the acknowledge: both follow the handshake through it, so an access
+  // that the core performed before the reset keeps its acknowledge, whether or
+  // not the register side has taken it yet, and is not performed again. The
+  // reset only holds back a new access, which is performed once it ends.
+  fbc_sync2_noreset u_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
     .data_in  (cross_request),
     .data_out (request_sync)
   );
 
-  assign access_valid = request_sync && !cross_acknowledge;
+  assign access_valid = core_rst_n && request_sync && !cross_acknowledge;
   assign access_write = hold_write;
   assign access_address = hold_address;
   assign access_write_data = hold_write_data;
 
+  // The acknowledge drops once the request has, in reset or not, and a
+  // register-domain reset clears the request, so after both resets the
+  // acknowledge is low.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      cross_acknowledge <= 1'b0;
-    end else if (access_valid) begin
+    if (access_valid) begin
       cross_acknowledge <= 1'b1;
     end else if (!request_sync) begin
       cross_acknowledge <= 1'b0;
@@ -133,7 +135,9 @@ module fbc_reg_cdc
 
   // Keep the read data until the next access, so it is stable while the
   // register side samples it. It has no reset, so that a core reset cannot
-  // clear a value read before it while its acknowledge is still crossing.
+  // clear a value read before it while its acknowledge is still crossing, and
+  // it loads only when an access is performed, which needs the acknowledge of
+  // the last one to have dropped.
   always_ff @(posedge core_clk) begin
     if (access_valid) begin
       hold_read_data <= access_read_data;

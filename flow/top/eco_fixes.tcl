@@ -110,13 +110,15 @@ proc input_driver_slack {cell} {
   return $worst
 }
 
-# Size up the cells of each setup path under 0 ps at SS, until it reaches
-# the margin (ps). repair_timing stops with a segmentation fault when it
-# resizes a cell of the routed top (see eco.tcl), so the sizes are tried
-# here with replace_cell, one cell at a time. A size is kept only if the
-# endpoint gains, no path through the cell's input drivers falls under the
-# margin that it met before, and hold through the cell stays above the
-# floor (ps) at FF and SS. Flops, clock gates and held cells keep their
+# Size up the cells of each setup path under the margin (ps) at SS, until it
+# reaches it. Paths with a few ps to spare are taken too: the stage's own
+# extraction read release-5's worst setup path 3.2 ps better than sign-off
+# did, which left it 0.7 ps short. repair_timing stops with a segmentation
+# fault when it resizes a cell of the routed top (see eco.tcl), so the sizes
+# are tried here with replace_cell, one cell at a time. A size is kept only
+# if the endpoint gains, no path through the cell's input drivers falls
+# under the margin that it met before, and hold through the cell stays above
+# the floor (ps) at FF and SS. Flops, clock gates and held cells keep their
 # size. The resized cells are legalized and their nets routed again.
 proc size_up_for_setup {margin passes hold_floor} {
   set block [ord::get_db_block]
@@ -125,10 +127,10 @@ proc size_up_for_setup {margin passes hold_floor} {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set ends {}
     foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max 0] {
+                   -endpoint_path_count 1 -slack_max $margin] {
       lappend ends [$end pin]
     }
-    puts "sizing: pass $pass, [llength $ends] setup endpoints failing"
+    puts "sizing: pass $pass, [llength $ends] setup endpoints under the margin"
     if {![llength $ends]} {
       break
     }

@@ -288,12 +288,16 @@ report_checks -path_delay max -corner SS -group_path_count 10 -format full_clock
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/${eco_out}_hold.txt
 set electrical [report_electrical after $reports/${eco_out}_electrical.txt]
 
-# Note whether the routed changes meet setup and hold at zero at SS and FF
-# and every electrical limit, for the make rule that runs the stage a
-# second time where they do not
+# Note whether the routed changes meet setup by the gap to sign-off, hold at
+# zero at SS and FF, and every electrical limit, for the make rule that runs
+# the stage a second time where they do not. Sign-off read release-5's worst
+# setup path 3.2 ps worse than this stage's extraction.
 set result met
-foreach {delay corner} {max SS min FF min SS} {
-  if {[worst_slack $delay $corner] < 0} {
+if {[worst_slack max SS] < $eco_setup_floor} {
+  set result missed
+}
+foreach corner {FF SS} {
+  if {[worst_slack min $corner] < 0} {
     set result missed
   }
 }

@@ -60,3 +60,6 @@ set setup_margin 10
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# ECO on the routed top
+set eco_setup_floor 5
