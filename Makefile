@@ -160,7 +160,7 @@ build/fbc_tile/views/fbc_tile.lef: build/fbc_tile/views_source.stamp
 # Landing checks, counted step by step. The top reads the placed tile's
 # views here, so that CI needs no routing.
 CI_VARS ?= fbc_tile_views_odb=build/fbc_tile/3_place.odb
-CI_STEPS ?= model-test power-sim fbc_tile-function fbc_top-function \
+CI_STEPS ?= model-test power-sim fbc_tile-function fbc_top-function fbc_top-crossing \
   fbc_tile-synth fbc_tile-floorplan fbc_tile-pdn fbc_tile-place \
   fbc_tile-check fbc_tile-slvt fbc_tile-early fbc_top-early
 
@@ -177,6 +177,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The register-crossing race with the bench's checks inside fbc_reg_cdc on.
+# Sign-off builds the bench without them, since the netlists that it also
+# runs on lose those names.
+.PHONY: fbc_top-crossing
+fbc_top-crossing:
+	BENCH_BUILD=build/bench/top_crossing BENCH_DEFINES=-DFBC_TB_INTERNAL_CHECKS bash scripts/run_bench.sh top regrace
+	@grep -q "accesses watched inside the crossing" "build/bench/top_crossing/test=regrace,seed=11.log" || \
+	  { echo "fbc_top-crossing: the checks inside the crossing did not run"; exit 1; }
 
 # Reference model: unit tests in CI, Murphi models outside it
 .PHONY: model model-test power-sim

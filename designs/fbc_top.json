@@ -77,7 +77,8 @@
       "+test=hdrcoll +seed=7",
       "+test=hdrqueue +seed=8",
       "+test=drain_lanes_last +seed=9",
-      "+test=regreset +seed=10"
+      "+test=regreset +seed=10",
+      "+test=regrace +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -419,9 +419,14 @@ and these paths are bounded by a maximum delay of one core period.
 The holding registers on both sides have no reset: a register-domain reset
 cannot change an access that the core is performing, and a core reset cannot
 clear read data that the core read before it while its acknowledge is still
-crossing. The acknowledge synchronizer resets to
-one, so after a register-domain reset alone the port waits for a stale
-acknowledge to drop before it starts a new access.
+crossing. The core side's request synchronizer and acknowledge have no reset
+either, and follow the handshake through a core reset. The reset only holds
+back a new access until it ends. An access that the core performed before the
+reset therefore keeps its acknowledge and is not performed again, and the held
+read data changes only when the acknowledge of the last access has dropped.
+The register side's acknowledge synchronizer resets to one, so after a
+register-domain reset alone the port waits for a stale acknowledge to drop
+before it starts a new access.
 
 ``pwr_sleep_req`` and ``pwr_good`` pass into the core domain through
 ``fbc_sync2``. ``pwr_sleep_ack`` and ``pwr_off_req`` follow the sequencer
@@ -603,9 +608,9 @@ cycle, so a rail that never went down is accepted after ``SETTLE`` cycles
 without an edge. If ``pwr_good`` falls, the sequencer stays clamped and starts
 the count again. The tiles see their reset when their clocks run again in
 ``TILE_HOLD``. The header cache sweeps its tag words invalid, so headers held
-in it are dropped. The core side of the register crossing is reset, and a
-request that is still high when the reset ends is performed on the reset
-values.
+in it are dropped. The core side of the register crossing is not reset. A
+request that reaches it during the reset is performed once the reset ends, on
+the reset values.
 
 A register-domain reset alone resets the ``reg_clk`` side of the register
 handshake. It leaves the registers, the sequencer and the ``pwr_*`` output
@@ -1322,3 +1327,11 @@ The changes since the freeze are these:
        ``rst_core_n`` fell returned 0x00000000, because the core reset
        cleared the held word before the register side sampled it (top
        bench run ``regreset``).
+   * - The request synchronizer and the acknowledge on the core side of
+       ``fbc_reg_cdc`` have no reset, and a core reset only holds back a new
+       access.
+     - Failing test: a read of ``SETTLE`` that the core performed as
+       ``rst_core_n`` fell was performed again once the reset ended, and the
+       held read data changed just before the register side copied it. The
+       read returned 256 instead of 300 in 126 of 324 trials (top bench run
+       ``regrace``).

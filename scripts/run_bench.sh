@@ -3,6 +3,7 @@
 #
 # usage: scripts/run_bench.sh tile|top [RUN ...] [-- EXTRA_PLUSARGS]
 #        RTL_DIR=build/x/rtl scripts/run_bench.sh top workload
+#        BENCH_DEFINES=-DFBC_TB_INTERNAL_CHECKS scripts/run_bench.sh top regrace
 
 set -euo pipefail
 
@@ -72,7 +73,8 @@ kit_cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asa
 build=${BENCH_BUILD:-build/bench/$bench}
 mkdir -p "$build"
 echo "building fbc_${bench}_tb in $build"
-if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "fbc_${bench}_tb" \
+read -r -a defines <<< "${BENCH_DEFINES:-}"
+if ! verilator --binary --timing -Wno-fatal -j 2 --top-module "fbc_${bench}_tb" "${defines[@]}" \
     --Mdir "$build/obj_dir" -o "V$bench" "${sources[@]}" -v "$kit_cells" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20 >&2
   echo "build failed, see $build/build.log" >&2

@@ -32,6 +32,8 @@ module fbc_top_tb;
 
   // clocks: the core from the run's period, the register clock at 4 ns on an odd phase
   real period_ns = 0.888;
+  real reg_half_ns = 2.0;
+  real reg_delay_ns = 0.0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
 
@@ -40,9 +42,16 @@ module fbc_top_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // A run may change the register clock's period, or stretch one low phase by
+  // reg_delay_ns to move its edges against the core clock. The delay must be
+  // set while clk_reg is high.
   initial begin
     #1.37;
-    forever #2.0 clk_reg = ~clk_reg;
+    forever begin
+      #(reg_half_ns + reg_delay_ns) clk_reg = 1'b1;
+      reg_delay_ns = 0.0;
+      #(reg_half_ns) clk_reg = 1'b0;
+    end
   end
 
   // top ports
@@ -2231,6 +2240,233 @@ module fbc_top_tb;
     drain(4000, "traffic after the core resets");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // register read racing a core reset
+
+  localparam logic [31:0] SETTLE_WRITTEN = 32'd300;
+  localparam logic [31:0] SETTLE_RESET = 32'd256;
+
+  // The port raises its crossing request on the second reg_clk edge that sees
+  // reg_req. The core performs the access on the second core edge after the
+  // first one that sees that request, and its logic is reset on the second
+  // edge after the first one that sees rst_core_n low. A read performed before
+  // that reset returns the written value, and one held back by it returns the
+  // reset value.
+  localparam int PERFORM_EDGES = 2;
+  localparam int RESET_EDGES = 2;
+  localparam int RACE_BEFORE = 4;
+  localparam int RACE_AFTER = 4;
+
+  int race_trials = 0;
+  int race_failed = 0;
+  int race_written = 0;
+  int race_reset = 0;
+
+`ifdef FBC_TB_INTERNAL_CHECKS
+  // These checks name signals inside fbc_reg_cdc, so they are built only with
+  // FBC_TB_INTERNAL_CHECKS defined (verilator -DFBC_TB_INTERNAL_CHECKS). The
+  // same bench also runs on netlists, which do not keep those names.
+  bit crossing_watch = 1'b0;
+  int performs = 0;
+  int performs_in_reset = 0;
+  bit reset_reached = 1'b0;
+  bit performed_before_reset = 1'b0;
+  logic [31:0] performed_data = '0;
+  bit acknowledge_window = 1'b0;
+  logic [31:0] acknowledged_data = '0;
+  int acknowledge_windows = 0;
+  int accesses_watched = 0;
+
+  // count performs, noting the first one's read data
+  always @(posedge clk_core) begin
+    if (crossing_watch) begin
+      if (dut.u_reg_cdc.access_valid) begin
+        if (performs == 0) begin
+          performed_before_reset = !reset_reached;
+          performed_data = dut.u_reg_cdc.access_read_data;
+        end
+        performs++;
+        if (!dut.core_rst_n) performs_in_reset++;
+      end
+      if (!dut.core_rst_n) reset_reached = 1'b1;
+      if (acknowledge_window && dut.u_reg_cdc.hold_read_data !== acknowledged_data) begin
+        fail($sformatf("held read data changed from %0d to %0d after the acknowledge reached reg_clk, before reg_ack",
+                       acknowledged_data, dut.u_reg_cdc.hold_read_data));
+        acknowledge_window = 1'b0;
+      end
+    end
+  end
+
+  // hold the read data from the acknowledge's arrival to its copy into reg_rdata
+  always @(posedge dut.u_reg_cdc.acknowledge_sync) begin
+    if (crossing_watch && reg_req && !reg_ack) begin
+      acknowledge_window = 1'b1;
+      acknowledged_data = dut.u_reg_cdc.hold_read_data;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (acknowledge_window) begin
+      acknowledge_windows++;
+      if (reg_rdata !== acknowledged_data) begin
+        fail($sformatf("reg_rdata %0d is not the read data %0d held when the acknowledge arrived", reg_rdata,
+                       acknowledged_data));
+      end
+    end
+    acknowledge_window = 1'b0;
+  end
+
+  function automatic void clear_crossing_watch();
+    performs = 0;
+    performs_in_reset = 0;
+    reset_reached = 1'b0;
+    performed_before_reset = 1'b0;
+    acknowledge_window = 1'b0;
+  endfunction
+
+  // one perform, outside the reset, with the value that the read returned
+  task automatic check_crossing(input string access, input bit read, input logic [31:0] value);
+    logic [31:0] held;
+    accesses_watched++;
+    if (performs != 1) fail($sformatf("%s performed %0d times", access, performs));
+    if (performs_in_reset != 0) fail($sformatf("%s performed while the core was in reset", access));
+    if (read && performs != 0) begin
+      held = performed_before_reset ? SETTLE_WRITTEN : SETTLE_RESET;
+      if (performed_data != held) begin
+        fail($sformatf("%s read %0d when performed %s the reset, not %0d", access, performed_data,
+                       performed_before_reset ? "before" : "after", held));
+      end
+      if (value != performed_data) fail($sformatf("%s returns %0d, but the core read %0d", access, value, performed_data));
+    end
+  endtask
+`endif
+
+  // One read of SETTLE, with rst_core_n first seen low offset core edges after
+  // the edge due to perform the read, and held for length edges. The second
+  // reg_clk edge of the read lands phase_ns after a core edge.
+  task automatic race_read(input int offset, input int length, input real phase_ns);
+    logic [31:0] value;
+    logic [31:0] due;
+    int errors_before;
+    int base_cycle;
+    real base_ns;
+    real first_ns;
+    real second_ns;
+    int sample_cycle;
+    int perform_cycle;
+    int reset_cycle;
+    string trial;
+
+    errors_before = errors;
+    trial = $sformatf("read with reg_clk %0.2f ns at phase %0.3f ns, rst_core_n low for %0d edges from perform edge %0d",
+                      2.0 * reg_half_ns, phase_ns, length, offset);
+
+    // write SETTLE, then let its acknowledge drop through the crossing
+`ifdef FBC_TB_INTERNAL_CHECKS
+    clear_crossing_watch();
+`endif
+    reg_write(REG_SETTLE, SETTLE_WRITTEN);
+    reg_cycles(4);
+`ifdef FBC_TB_INTERNAL_CHECKS
+    check_crossing("write of SETTLE", 1'b0, '0);
+    clear_crossing_watch();
+`endif
+
+    // stretch the next low phase of reg_clk to place the read's second edge
+    @(negedge clk_core);
+    base_cycle = core_cycle;
+    base_ns = $realtime - period_ns / 2.0;
+    @(posedge clk_reg);
+    first_ns = $realtime + 2.0 * reg_half_ns;
+    sample_cycle = base_cycle + int'($ceil((first_ns + 2.0 * reg_half_ns - phase_ns - base_ns) / period_ns));
+    second_ns = base_ns + real'(sample_cycle - base_cycle) * period_ns + phase_ns;
+    reg_delay_ns = second_ns - 2.0 * reg_half_ns - first_ns;
+    reg_post(1'b0, REG_SETTLE, '0);
+
+    // expected value from the edge counts
+    perform_cycle = sample_cycle + 1 + PERFORM_EDGES;
+    reset_cycle = perform_cycle + offset;
+    due = perform_cycle < reset_cycle + RESET_EDGES ? SETTLE_WRITTEN : SETTLE_RESET;
+    if (core_cycle > reset_cycle - 2) abort($sformatf("bench: %s starts too late", trial));
+
+    // check the read's first reg_clk edge, and drop rst_core_n in the cycle that ends at reset_cycle
+    fork
+      begin
+        @(posedge clk_reg);
+        if (!reg_req || $realtime < second_ns - 2.0 * reg_half_ns - 0.002 || $realtime > second_ns - 2.0 * reg_half_ns + 0.002) begin
+          abort($sformatf("bench: %s, reg_clk edge at %0t, not at %0.3f ns", trial, $realtime, second_ns - 2.0 * reg_half_ns));
+        end
+      end
+      begin
+        while (core_cycle < reset_cycle - 2) @(negedge clk_core);
+        @(posedge clk_core);
+        core_reset(length, 1'b0);
+      end
+    join
+    reg_wait(value);
+    reg_cycles(4);
+
+    // the value, and the crossing seen from inside
+    if (value != SETTLE_WRITTEN && value != SETTLE_RESET) begin
+      fail($sformatf("%s returns %0d, neither %0d nor %0d", trial, value, SETTLE_WRITTEN, SETTLE_RESET));
+    end else if (value != due) begin
+      fail($sformatf("%s returns %0d, not %0d", trial, value, due));
+    end
+`ifdef FBC_TB_INTERNAL_CHECKS
+    check_crossing(trial, 1'b1, value);
+`endif
+
+    race_trials++;
+    if (value == SETTLE_WRITTEN) race_written++;
+    if (value == SETTLE_RESET) race_reset++;
+    if (errors != errors_before) race_failed++;
+  endtask
+
+  // Each phase is an odd number of picoseconds and each register period an
+  // even one, so no reg_clk edge of a read meets a core edge.
+  task automatic run_regrace();
+    real half_periods [3] = '{1.95, 2.0, 2.05};
+    real phases [4] = '{0.075, 0.297, 0.519, 0.741};
+    int lengths [3] = '{4, 5, 6};
+    int trials_before;
+    int failed_before;
+    int written_before;
+    int reset_before;
+
+`ifdef FBC_TB_INTERNAL_CHECKS
+    crossing_watch = 1'b1;
+    $display("core cycle %0d: internal checks of the register crossing on", core_cycle);
+`endif
+    foreach (half_periods[h]) begin
+      reg_half_ns = half_periods[h];
+      foreach (phases[p]) begin
+        trials_before = race_trials;
+        failed_before = race_failed;
+        written_before = race_written;
+        reset_before = race_reset;
+        foreach (lengths[k]) begin
+          for (int offset = -RACE_BEFORE; offset <= RACE_AFTER; offset++) race_read(offset, lengths[k], phases[p]);
+        end
+        $display("core cycle %0d: reg_clk %0.2f ns, phase %0.3f ns: %0d reads, %0d of %0d and %0d of %0d, %0d failed",
+                 core_cycle, 2.0 * half_periods[h], phases[p], race_trials - trials_before, race_written - written_before,
+                 SETTLE_WRITTEN, race_reset - reset_before, SETTLE_RESET, race_failed - failed_before);
+      end
+    end
+    reg_half_ns = 2.0;
+`ifdef FBC_TB_INTERNAL_CHECKS
+    crossing_watch = 1'b0;
+    $display("core cycle %0d: %0d accesses watched inside the crossing, %0d acknowledges held to reg_ack", core_cycle,
+             accesses_watched, acknowledge_windows);
+`endif
+    $display("core cycle %0d: %0d reads of SETTLE across a core reset, %0d failed", core_cycle, race_trials, race_failed);
+
+    // the port and the lanes work as usual after the last reset
+    expect_open(release_cycle, "the last core reset of the race");
+    reg_expect(REG_SETTLE, SETTLE_RESET, '1);
+    traffic_round(0, FAMILY_MIXED);
+    drain(4000, "traffic after the core resets");
+  endtask
+
   // register checks as a table: write, or read under a mask
   localparam int CHECKS = 64;
   bit check_write [CHECKS];
@@ -2757,6 +2993,7 @@ module fbc_top_tb;
       "sleep": run_sleep();
       "resets": run_resets();
       "regreset": run_regreset();
+      "regrace": run_regrace();
       "regs": run_regs();
       "hdrcoll": run_hdrcoll();
       "hdrqueue": run_hdrqueue();

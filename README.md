@@ -187,7 +187,7 @@ The flow reads the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (`make ci`): model tests, the power simulation, both benches with coverage and mutants, the tile flow through placement with its floorplan and SLVT checks, early sign-off of both levels |
+| `bash .ci/run` | the landing checks (`make ci`): model tests, the power simulation, both benches with coverage and mutants, the register-crossing race with the bench's checks inside `fbc_reg_cdc` (`make fbc_top-crossing`), the tile flow through placement with its floorplan and SLVT checks, early sign-off of both levels |
 | `make fbc_tile-place`, `make fbc_top-place` | a level through placement |
 | `make fbc_tile-gds`, `make fbc_top-gds` | a level to GDS |
 | `make fbc_tile-signoff`, `make fbc_top-signoff` | the whole sign-off of a routed level |
