@@ -166,7 +166,15 @@ foreach net $held {
   dict set signatures [$net getName] [wire_signature [$net getWire]]
 }
 
-if {[dict size $routed]} {
+# Route in rounds. Where the router leaves a violation, the signal nets
+# that it names and the held signal nets with a shape at it lose their
+# wires, every other net keeps its wire, and the next round routes those
+# nets alone. In release-6's first pass the router left four M2 end-of-line
+# markers through 60 passes.
+set dbu [$block getDbUnitsPerMicron]
+set all_routed {}
+set round 1
+while {[dict size $routed]} {
   # Route the nets globally on the routing stage's layers. The global
   # router routes only nets without wires, and counts every held wire as
   # used capacity.
@@ -176,7 +184,8 @@ if {[dict size $routed]} {
   set_global_routing_layer_adjustment M8 1.0
   set_global_routing_layer_adjustment M7 -0.6
   global_route -congestion_iterations 20 -verbose -congestion_report_file $reports/${eco_out}_congestion.rpt
-  puts [format "eco route: global routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+  puts [format "eco route: round %d, global routing done after %.1f min" $round \
+    [expr {([clock seconds] - $started) / 60.0}]]
 
   # Hold the other nets as special wiring of their own shapes, without
   # guides. The detailed router then routes only the nets without wires and
@@ -189,7 +198,7 @@ if {[dict size $routed]} {
     $net clearGuides
     make_wire_special $net $tables
   }
-  puts [format "eco route: %d nets held as special wiring after %.1f min" [llength $held] \
+  puts [format "eco route: round %d, %d nets held as special wiring after %.1f min" $round [llength $held] \
     [expr {([clock seconds] - $started) / 60.0}]]
 
   # Keep the held wires off their nets while the router runs. It wrote a
@@ -218,15 +227,15 @@ if {[dict size $routed]} {
   } else {
     detailed_route -output_drc $drc_report -verbose 1 -no_pin_access
   }
-  puts [format "eco route: detailed routing done after %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+  puts [format "eco route: round %d, detailed routing done after %.1f min" $round \
+    [expr {([clock seconds] - $started) / 60.0}]]
 
-  # Give the held nets their own wiring and the cells their masters back,
-  # and take off any wire that the router left on a net it did not route
+  # Give the held nets their own wiring, and take off any wire that the
+  # router left on a net it did not route
   foreach net $held {
     clear_wire_special $net
     [dict get $originals [$net getName]] attach $net
   }
-  restore_masters $swapped
   set stray 0
   foreach net [$block getNets] {
     if {[dict exists $bare [$net getName]] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
@@ -240,15 +249,75 @@ if {[dict size $routed]} {
   puts "eco route: [llength $held] held wires exactly as they were"
   check_routed_nets [dict values $routed] $tables
   puts "eco route: [dict size $routed] routed nets join all their pins"
+  lappend all_routed {*}[dict keys $routed]
 
-  # Stop on any violation left by the router
+  # Stop on any violation left by the router after the last round
   set markers [router_violations $drc_report]
-  puts "eco route: $markers DRC violations left by the router"
-  if {$markers} {
+  puts "eco route: round $round, $markers DRC violations left by the router"
+  if {!$markers} {
+    break
+  }
+  file copy -force $drc_report $reports/${eco_out}_drc_round$round.rpt
+  if {$round == 3} {
     error "eco route: $markers router violations in $drc_report"
   }
-} else {
-  restore_masters $swapped
+
+  # Free the signal nets at the markers for the next round, and hold the rest
+  lassign [violation_sites $drc_report $dbu] named boxes
+  if {[llength $boxes] != 2 * $markers} {
+    error "eco route: [expr {[llength $boxes] / 2}] marker boxes read for $markers markers in $drc_report"
+  }
+  set freed [dict create]
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco route: net $name of $drc_report not found"
+    }
+    if {![$net isSpecial] && ![on_clock $net]} {
+      dict set freed [$net getName] $net
+    }
+  }
+  set layer_boxes [dict create]
+  foreach {layer box} $boxes {
+    dict lappend layer_boxes $layer $box
+  }
+  dict for {layer layer_list} $layer_boxes {
+    foreach net [nets_over_boxes $held $layer_list [list $layer] $tables] {
+      if {![on_clock $net]} {
+        dict set freed [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $freed]} {
+    error "eco route: no signal net to route again at the $markers router violations in $drc_report"
+  }
+  dict for {name net} $routed {
+    if {![dict exists $freed $name]} {
+      lappend held $net
+      dict set signatures $name [wire_signature [$net getWire]]
+    }
+  }
+  set still_held {}
+  foreach net $held {
+    if {![dict exists $freed [$net getName]]} {
+      lappend still_held $net
+    }
+  }
+  set held $still_held
+  dict for {name net} $freed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set routed $freed
+  puts "eco route: round $round, [dict size $freed] nets at the violations to route again: [dict keys $freed]"
+  incr round
+}
+restore_masters $swapped
+if {![llength $all_routed]} {
   puts "eco route: no net changed, so no net is routed again"
 }
 check_antennas_clean $reports/${eco_out}_antennas.txt

@@ -732,6 +732,32 @@ proc router_violations {report} {
   return $markers
 }
 
+# Nets named at the markers of a router report, as it writes them, and each
+# marker's layer and box in database units, widened by 0.1 um
+proc violation_sites {report dbu} {
+  set names {}
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      set margin [expr {round(0.1 * $dbu)}]
+      lappend boxes $layer [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+    } elseif {[regexp {^\s*bbox} $line]} {
+      error "held wires: unread marker line in $report: $line"
+    }
+  }
+  close $handle
+  return [list [lsort -unique $names] $boxes]
+}
+
 # Stop on any antenna violation, or on a check that wrote no report
 proc check_antennas_clean {report} {
   file delete -force $report
