@@ -95,20 +95,20 @@ build/fbc_top/5_route.odb: build/fbc_top/route.stamp
 # Extract the routed top in a session of its own, repair on the extracted
 # wires, then route the changed nets again with every other wire held
 build/fbc_top/eco.stamp: build/fbc_top/5_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl \
+	@$(PYTHON) flow/stamp.py $@ $< flow/kit.tcl flow/load.tcl flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_route.sh \
 	  flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/clock_eco.tcl flow/top/spine.tcl flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/5_3_eco.odb: build/fbc_top/eco.stamp
 	$(top_env) $(OPENROAD_BACKEND) flow/top/extract.tcl 2>&1 | tee $(top_logs)/5_3_extract.log
 	ECO_IN=5_route ECO_OUT=5_3_eco $(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_3_eco.log
-	ECO_IN=5_route ECO_OUT=5_3_eco $(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_3_eco_route.log
+	bash flow/top/eco_route.sh 5_route 5_3_eco $(TOP_ROUTE_THREADS)
 
 # A second pass of the same stage on the first pass's routed and extracted
 # result, where its routed changes miss setup or hold at zero or an
 # electrical limit; otherwise the first pass's database goes on as it is
 build/fbc_top/eco2.stamp: build/fbc_top/5_3_eco.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< build/fbc_top/5_3_eco_result.txt flow/kit.tcl flow/load.tcl flow/top/eco.tcl \
-	  flow/top/eco_route.tcl flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/clock_eco.tcl flow/top/spine.tcl \
+	  flow/top/eco_route.tcl flow/top/eco_route.sh flow/top/held_wires.tcl flow/top/eco_fixes.tcl flow/top/clock_eco.tcl flow/top/spine.tcl \
 	  flow/top/timing_fixes.tcl $(top_common) $(tile_timing)
 
 build/fbc_top/5_4_eco.odb: build/fbc_top/eco2.stamp
@@ -117,7 +117,7 @@ build/fbc_top/5_4_eco.odb: build/fbc_top/eco2.stamp
 	  cp build/fbc_top/5_3_eco.odb $@; \
 	elif [ "$$result" = missed ]; then \
 	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(top_env) $(top_route_backend) flow/top/eco.tcl 2>&1 | tee $(top_logs)/5_4_eco.log && \
-	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(top_env) $(top_route_backend) flow/top/eco_route.tcl 2>&1 | tee $(top_logs)/5_4_eco_route.log; \
+	  bash flow/top/eco_route.sh 5_3_eco 5_4_eco $(TOP_ROUTE_THREADS); \
 	else \
 	  echo "eco: no result of the first pass"; exit 1; \
 	fi

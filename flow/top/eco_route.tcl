@@ -14,8 +14,14 @@ set eco_out $::env(ECO_OUT)
 file mkdir $reports
 set started [clock seconds]
 
-# Read the repaired top
-read_db $out/${eco_out}_repaired.odb
+# Read the repaired top, or in a later round the one that the round before
+# wrote with the nets at its violations unrouted
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  read_db $out/${eco_out}_repaired.odb
+} else {
+  read_db $out/${eco_out}_round$round.odb
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -34,22 +40,30 @@ foreach net [$block getNets] {
 }
 puts "eco route: [dict size $routed] nets without wires"
 
-# Stop on a clock net without wires, since the clock nets keep their
-# routes, except those that the ECO's leaf splits changed or added
-set file [open $out/${eco_out}_clock_nets.txt r]
-set clock_routed [split [string trim [read $file]] \n]
-close $file
-dict for {name net} $routed {
-  if {[on_clock $net] && [lsearch -exact $clock_routed $name] < 0} {
-    error "eco route: clock net $name has no wires"
+if {$round == 1} {
+  # Stop on a clock net without wires, since the clock nets keep their
+  # routes, except those that the ECO's leaf splits changed or added
+  set file [open $out/${eco_out}_clock_nets.txt r]
+  set clock_routed [split [string trim [read $file]] \n]
+  close $file
+  dict for {name net} $routed {
+    if {[on_clock $net] && [lsearch -exact $clock_routed $name] < 0} {
+      error "eco route: clock net $name has no wires"
+    }
+  }
+  foreach name $clock_routed {
+    if {![dict exists $routed $name]} {
+      error "eco route: clock net $name of a leaf split has wires or no pins to route"
+    }
+  }
+  puts "eco route: [llength $clock_routed] clock nets of leaf splits to route"
+} else {
+  dict for {name net} $routed {
+    if {[on_clock $net]} {
+      error "eco route: clock net $name has no wires in round $round"
+    }
   }
 }
-foreach name $clock_routed {
-  if {![dict exists $routed $name]} {
-    error "eco route: clock net $name of a leaf split has wires or no pins to route"
-  }
-}
-puts "eco route: [llength $clock_routed] clock nets of leaf splits to route"
 
 # Give the placed, moved and resized cells the pin access of their class.
 # The router then reads every cell's access from the database and skips
@@ -60,94 +74,96 @@ lassign [copy_pin_access [routed_placements $out/$eco_in.odb]] swapped relaid mi
 puts "eco route: pin access of [llength $relaid] placed, moved or resized cells taken from their class,\
   [expr {[llength $swapped] / 2}] through another flavour, [llength $missing] without a class"
 
-# Route the nets of cells moved to a class, whose wires the move took off
-set still_held {}
-foreach net $held {
-  if {[$net getWire] eq "NULL"} {
-    dict set routed [$net getName] $net
-  } else {
-    lappend still_held $net
-  }
-}
-puts "eco route: [expr {[llength $held] - [llength $still_held]}] nets of moved cells to route again"
-set held $still_held
-
-# Route again the signal nets whose wires lie on the M1 of a placed, moved
-# or resized cell, or where the first via of one of its routed pins lands.
-# The router holds every other wire and never sees a short between two held
-# shapes, and a held M2 wire over a new hold buffer's pin had kept its
-# short through every pass in a trial of this stage. Clock nets stay, and
-# none may have M1 inside such a cell.
 set tables [wire_code_tables]
-set cell_boxes {}
-foreach inst $relaid {
-  set box [$inst getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set access_pins {}
-foreach inst $relaid {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
-      lappend access_pins $iterm
+if {$round == 1} {
+  # Route the nets of cells moved to a class, whose wires the move took off
+  set still_held {}
+  foreach net $held {
+    if {[$net getWire] eq "NULL"} {
+      dict set routed [$net getName] $net
+    } else {
+      lappend still_held $net
     }
   }
-}
-set first_via ""
-foreach via [$tech getVias] {
-  if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
-    set first_via $via
-    break
-  }
-}
-set covering [lsort -unique [concat [nets_over_boxes $held $cell_boxes M1 $tables] \
-  [nets_over_boxes $held [access_boxes $access_pins $first_via] M2 $tables]]]
+  puts "eco route: [expr {[llength $held] - [llength $still_held]}] nets of moved cells to route again"
+  set held $still_held
 
-# Route again the signal nets with a held M2 wire over an M2 pin of such a
-# cell. The router checks no held shape against a pin: in release-5 a held
-# M2 wire crossed the M2 pin of an XNOR2x1 resized and moved under it, and
-# only the sign-off's LVS found the short.
-set relaid_names {}
-foreach inst $relaid {
-  lappend relaid_names [$inst getName]
-}
-set over_pins [nets_over_boxes $held [pin_boxes $relaid M2] M2 $tables]
-foreach net $over_pins {
-  if {![on_clock $net]} {
-    continue
+  # Route again the signal nets whose wires lie on the M1 of a placed, moved
+  # or resized cell, or where the first via of one of its routed pins lands.
+  # The router holds every other wire and never sees a short between two held
+  # shapes, and a held M2 wire over a new hold buffer's pin had kept its
+  # short through every pass in a trial of this stage. Clock nets stay, and
+  # none may have M1 inside such a cell.
+  set cell_boxes {}
+  foreach inst $relaid {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set own 0
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $relaid_names [[$iterm getInst] getName]] >= 0} {
-      set own 1
+  set access_pins {}
+  foreach inst $relaid {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+        lappend access_pins $iterm
+      }
     }
   }
-  if {!$own} {
-    error "eco route: held clock net [$net getName] over an M2 pin of a placed, moved or resized cell"
+  set first_via ""
+  foreach via [$tech getVias] {
+    if {[[$via getBottomLayer] getName] eq "M1" && [[$via getTopLayer] getName] eq "M2"} {
+      set first_via $via
+      break
+    }
   }
-}
-set covering [lsort -unique [concat $covering $over_pins]]
-puts "eco route: [llength $over_pins] held nets over M2 pins of placed, moved or resized cells"
-set clocks_held {}
-foreach net $covering {
-  if {[on_clock $net]} {
-    lappend clocks_held $net
-    continue
+  set covering [lsort -unique [concat [nets_over_boxes $held $cell_boxes M1 $tables] \
+    [nets_over_boxes $held [access_boxes $access_pins $first_via] M2 $tables]]]
+
+  # Route again the signal nets with a held M2 wire over an M2 pin of such a
+  # cell. The router checks no held shape against a pin: in release-5 a held
+  # M2 wire crossed the M2 pin of an XNOR2x1 resized and moved under it, and
+  # only the sign-off's LVS found the short.
+  set relaid_names {}
+  foreach inst $relaid {
+    lappend relaid_names [$inst getName]
   }
-  odb::dbWire_destroy [$net getWire]
-  dict set routed [$net getName] $net
-}
-check_clock_wires_clear $clocks_held $cell_boxes $tables
-set still_held {}
-foreach net $held {
-  if {[$net getWire] ne "NULL"} {
-    lappend still_held $net
+  set over_pins [nets_over_boxes $held [pin_boxes $relaid M2] M2 $tables]
+  foreach net $over_pins {
+    if {![on_clock $net]} {
+      continue
+    }
+    set own 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $relaid_names [[$iterm getInst] getName]] >= 0} {
+        set own 1
+      }
+    }
+    if {!$own} {
+      error "eco route: held clock net [$net getName] over an M2 pin of a placed, moved or resized cell"
+    }
   }
+  set covering [lsort -unique [concat $covering $over_pins]]
+  puts "eco route: [llength $over_pins] held nets over M2 pins of placed, moved or resized cells"
+  set clocks_held {}
+  foreach net $covering {
+    if {[on_clock $net]} {
+      lappend clocks_held $net
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set routed [$net getName] $net
+  }
+  check_clock_wires_clear $clocks_held $cell_boxes $tables
+  set still_held {}
+  foreach net $held {
+    if {[$net getWire] ne "NULL"} {
+      lappend still_held $net
+    }
+  }
+  set held $still_held
+  puts "eco route: [expr {[llength $covering] - [llength $clocks_held]}] signal nets over placed, moved or resized\
+    cells routed again, [llength $clocks_held] clock nets beside them held"
+  puts "eco route: [dict size $routed] nets to route, [llength $held] wires held"
 }
-set held $still_held
-puts "eco route: [expr {[llength $covering] - [llength $clocks_held]}] signal nets over placed, moved or resized\
-  cells routed again, [llength $clocks_held] clock nets beside them held"
-puts "eco route: [dict size $routed] nets to route, [llength $held] wires held"
 
 # Let the router find pin access itself where a cell on a routed net has
 # no class to copy it from
@@ -166,15 +182,13 @@ foreach net $held {
   dict set signatures [$net getName] [wire_signature [$net getWire]]
 }
 
-# Route in rounds. Where the router leaves a violation, the signal nets
-# that it names and the held signal nets with a shape at it lose their
-# wires, every other net keeps its wire, and the next round routes those
-# nets alone. In release-6's first pass the router left four M2 end-of-line
-# markers through 60 passes.
-set dbu [$block getDbUnitsPerMicron]
-set all_routed {}
-set round 1
-while {[dict size $routed]} {
+# Route the nets without wires, and hold every other net. Where the router
+# leaves violations, the signal nets named at them and the held signal nets
+# with a shape within 0.1 um of one lose their wires, and a later round in an
+# OpenROAD session of its own routes them alone, since a second
+# detailed_route in one session stops (DRT-0053). In release-6's first pass
+# the router left four M2 end-of-line markers through 60 passes.
+if {[dict size $routed]} {
   # Route the nets globally on the routing stage's layers. The global
   # router routes only nets without wires, and counts every held wire as
   # used capacity.
@@ -198,7 +212,7 @@ while {[dict size $routed]} {
     $net clearGuides
     make_wire_special $net $tables
   }
-  puts [format "eco route: round %d, %d nets held as special wiring after %.1f min" $round [llength $held] \
+  puts [format "eco route: %d nets held as special wiring after %.1f min" [llength $held] \
     [expr {([clock seconds] - $started) / 60.0}]]
 
   # Keep the held wires off their nets while the router runs. It wrote a
@@ -230,12 +244,13 @@ while {[dict size $routed]} {
   puts [format "eco route: round %d, detailed routing done after %.1f min" $round \
     [expr {([clock seconds] - $started) / 60.0}]]
 
-  # Give the held nets their own wiring, and take off any wire that the
-  # router left on a net it did not route
+  # Give the held nets their own wiring and the cells their masters back,
+  # and take off any wire that the router left on a net it did not route
   foreach net $held {
     clear_wire_special $net
     [dict get $originals [$net getName]] attach $net
   }
+  restore_masters $swapped
   set stray 0
   foreach net [$block getNets] {
     if {[dict exists $bare [$net getName]] && ![dict exists $routed [$net getName]] && [$net getWire] ne "NULL"} {
@@ -249,75 +264,60 @@ while {[dict size $routed]} {
   puts "eco route: [llength $held] held wires exactly as they were"
   check_routed_nets [dict values $routed] $tables
   puts "eco route: [dict size $routed] routed nets join all their pins"
-  lappend all_routed {*}[dict keys $routed]
 
-  # Stop on any violation left by the router after the last round
+  # Stop on violations left in the last round
   set markers [router_violations $drc_report]
   puts "eco route: round $round, $markers DRC violations left by the router"
-  if {!$markers} {
-    break
-  }
-  file copy -force $drc_report $reports/${eco_out}_drc_round$round.rpt
-  if {$round == 3} {
-    error "eco route: $markers router violations in $drc_report"
-  }
+  if {$markers} {
+    file copy -force $drc_report $reports/${eco_out}_drc_round$round.rpt
+    if {$round >= 3} {
+      error "eco route: $markers router violations in $drc_report"
+    }
 
-  # Free the signal nets at the markers for the next round, and hold the rest
-  lassign [violation_sites $drc_report $dbu] named boxes
-  if {[llength $boxes] != 2 * $markers} {
-    error "eco route: [expr {[llength $boxes] / 2}] marker boxes read for $markers markers in $drc_report"
-  }
-  set freed [dict create]
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+    # Take the wires off the signal nets at the markers for the next round
+    lassign [violation_sites $drc_report [$block getDbUnitsPerMicron]] named boxes
+    if {[llength $boxes] != 2 * $markers} {
+      error "eco route: [expr {[llength $boxes] / 2}] marker boxes read for $markers markers in $drc_report"
     }
-    if {$net eq "NULL"} {
-      error "eco route: net $name of $drc_report not found"
-    }
-    if {![$net isSpecial] && ![on_clock $net]} {
-      dict set freed [$net getName] $net
-    }
-  }
-  set layer_boxes [dict create]
-  foreach {layer box} $boxes {
-    dict lappend layer_boxes $layer $box
-  }
-  dict for {layer layer_list} $layer_boxes {
-    foreach net [nets_over_boxes $held $layer_list [list $layer] $tables] {
-      if {![on_clock $net]} {
+    set freed [dict create]
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco route: net $name of $drc_report not found"
+      }
+      if {![$net isSpecial] && ![on_clock $net]} {
         dict set freed [$net getName] $net
       }
     }
-  }
-  if {![dict size $freed]} {
-    error "eco route: no signal net to route again at the $markers router violations in $drc_report"
-  }
-  dict for {name net} $routed {
-    if {![dict exists $freed $name]} {
-      lappend held $net
-      dict set signatures $name [wire_signature [$net getWire]]
+    set layer_boxes [dict create]
+    foreach {layer box} $boxes {
+      dict lappend layer_boxes $layer $box
     }
-  }
-  set still_held {}
-  foreach net $held {
-    if {![dict exists $freed [$net getName]]} {
-      lappend still_held $net
+    dict for {layer layer_list} $layer_boxes {
+      foreach net [nets_over_boxes $held $layer_list [list $layer] $tables] {
+        if {![on_clock $net]} {
+          dict set freed [$net getName] $net
+        }
+      }
     }
-  }
-  set held $still_held
-  dict for {name net} $freed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {![dict size $freed]} {
+      error "eco route: no signal net to route again at the $markers router violations in $drc_report"
     }
+    dict for {name net} $freed {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set next [expr {$round + 1}]
+    write_db $out/${eco_out}_round$next.odb
+    puts "eco route: round $round, [dict size $freed] nets at the violations left for round $next: [dict keys $freed]"
+    exit
   }
-  set routed $freed
-  puts "eco route: round $round, [dict size $freed] nets at the violations to route again: [dict keys $freed]"
-  incr round
-}
-restore_masters $swapped
-if {![llength $all_routed]} {
+} else {
+  restore_masters $swapped
   puts "eco route: no net changed, so no net is routed again"
 }
 check_antennas_clean $reports/${eco_out}_antennas.txt
