@@ -303,9 +303,11 @@ upf-check: build/fbc_tile/6_final.odb build/fbc_top/6_final.odb upf/fbc_top.upf 
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. It takes hours, runs outside CI, and goes on past
-# a failed step so that every failure is seen. The tile's sign-off runs beside
-# the top's flow, and the top's sign-off beside the own checks, once every
-# database that they share is built.
+# a failed step so that every failure is seen. Nothing that reads the top runs
+# after the top's GDS step fails, since two such steps side by side had each
+# started the failed stage again in one build folder. The tile's sign-off runs
+# beside the top's flow, and the top's sign-off beside the own checks, once
+# every database that they share is built.
 SIGNOFF_CHECKS ?= scan-shift flat-timing clock-skew fbc_top-channels upf-check handoff power-sim power-sim-netlist
 signoff_steps := build/signoff_steps
 
@@ -316,7 +318,13 @@ signoff:
 	@rm -rf $(signoff_steps) && mkdir -p $(signoff_steps)
 	@$(MAKE) --no-print-directory signoff-step-fbc_tile-gds signoff-step-fbc_tile-views
 	@$(MAKE) --no-print-directory -j2 signoff-step-fbc_tile-signoff signoff-step-fbc_top-gds
-	@$(MAKE) --no-print-directory -j2 signoff-step-fbc_top-signoff signoff-checks
+	@if grep -q passed $(signoff_steps)/fbc_top-gds; then \
+	  $(MAKE) --no-print-directory -j2 signoff-step-fbc_top-signoff signoff-checks; \
+	else \
+	  for step in fbc_top-signoff $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$step not run, since the top's GDS step failed" | tee $(signoff_steps)/$$step; \
+	  done; \
+	fi
 	@passed=$$(grep -l passed $(signoff_steps)/* | wc -l); failed=$$(grep -L passed $(signoff_steps)/* | wc -l); \
 	cat $(signoff_steps)/*; echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
