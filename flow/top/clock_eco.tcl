@@ -254,6 +254,20 @@ proc split_slow_leaves {limit} {
     set buffer [$driver getInst]
     set input [$buffer findITerm A]
     set parent [$input getNet]
+
+    # Split a leaf once. A second pass of the stage on release-6 split
+    # clknet_cut_7 again, and the BUFx2 balance buffer above it then drove
+    # three BUFx8 inputs over 100 um with a 164 ps edge (setup -63.1 ps).
+    set split_before [string match clkbuf_eco_split_* [$buffer getName]]
+    foreach iterm [$parent getITerms] {
+      if {[string match clkbuf_eco_split_* [[$iterm getInst] getName]]} {
+        set split_before 1
+      }
+    }
+    if {$split_before} {
+      puts "clock eco: leaf $name left whole: it was split in an earlier pass"
+      continue
+    }
     # Order the sinks along the leaf's longer side, and give the far half
     # from the buffer to the copy
     set xs {}
