@@ -4,26 +4,23 @@ Bugleweed-FBC design review
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings DR-1 to DR-12 come from the first review and R2-1 to R2-5 from a
-second review of the plan. R3-1 to R3-12 were found later by the project's own
+second review of the plan. R3-1 to R3-13 were found later by the project's own
 simulations and checks and by the runs of the flow. Every fix in the RTL is
 part of the specification, and every fix in the flow is part of its stages.
-Results are those of the latest run that covers each row. For the tile that
-is release-3, in which ``make signoff`` built and signed off the tile from a
-clean checkout of commit ``8a4ed48``. For the top it is top-eco-6, the
-reference database, which took the routed database of top-route-11 (commit
-``1e4b713``) through the ECO stage of commit ``0f0b678``, the final stage,
-the GDS and the sign-off. The ECO stage of top-route-11's own
-commit had stopped on a segmentation fault in OpenROAD, so that run's
-sign-off figures are those of its routed database without an ECO. The whole
-sign-off of top-eco-6 ends SIGNOFF FAIL with 27 checks passed, ``clocks``
-open and ``record`` failed against release-2's recorded figures. Its bench,
-coverage and mutant checks pass, and so does its gate-level simulation,
-which runs every bench run on the synthesized and the final netlist. A row
-that rests on an older run names it and says what has not run on the current
-database. The rows on the clocks also give run top-eco-7, which took the same
-routed database through the ECO stage with its clock corrections (commits
-``f10984f`` and ``e964ced``). Its routed changes miss setup and slew, so it
-does not replace top-eco-6.
+Results are those of the latest run that covers each row. For both levels
+that is release-6, in which ``make signoff`` built the top from a clean
+checkout (commits ``219d86b`` to ``36e8821``) and took the tile's build over
+from release-5 unchanged, so the tile's figures are release-5's. The tile ends
+SIGNOFF PASS there. Every timing item of the top's sign-off passes, and the
+sign-off ends SIGNOFF FAIL with 28 checks passed only because ``slack`` also
+judges a pending row under which nothing fails any more. That row has since
+been removed. The top's bench, coverage, mutant and gate-level checks pass,
+and the gate-level check runs every bench run on the synthesized and the
+final netlist. The scan shift passes on release-6. Flat timing had not
+completed on release-6 when this table was written, and the clock check
+across both levels, the UPF check and the four-state simulation on the final
+netlists had not run on it. A row that rests on one of them names the older
+run and says that it is not the current database.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +40,7 @@ does not replace top-eco-6.
        older slot's next subblock is not complete. The tile keeps one context
        for each slot.
      - ``fbc_top_tb +test=orders``, which passes on the RTL and on
-       top-eco-6's netlists in its sign-off, and the Murphi lane model
+       release-6's netlists in its sign-off, and the Murphi lane model
        (``make model``)
    * - DR-2
      - A credit loop of 18 cycles with ``ENTRIES`` = 4 moves four subblocks in
@@ -52,10 +49,10 @@ does not replace top-eco-6.
      - The loop is held to 16 cycles, four in the top and at most twelve in the
        tile. The credit returns at the compactor's last read of the entry.
      - every ``fbc_tile_tb`` run, which fails on a credit later than 12
-       cycles and passes in release-3's sign-off, and ``fbc_top_tb
+       cycles and passes in release-6's tile sign-off, and ``fbc_top_tb
        +test=workload`` at the committed ``ENTRIES`` = 4, the smallest
        accepted value (32.000 pixels per clock), whose goal passes in
-       top-eco-6's sign-off
+       release-6's top sign-off
    * - DR-3
      - A subblock that ends mid-beat keeps its entry until later subblocks fill
        the beat. The loop reaches 21 cycles, and if the source pauses the last
@@ -64,7 +61,7 @@ does not replace top-eco-6.
      - Every subblock starts on a new beat (see R2-1), so its last beat leaves
        with its own strobes and never waits for a later subblock.
      - ``fbc_tile_tb +test=flat`` and ``fbc_tile_tb +test=dr12``, both
-       passing in release-3's sign-off
+       passing in release-6's tile sign-off
    * - DR-4
      - The field words with eight Y planes make 13 words in one cycle. A
        network built for nine words needs a fifth cycle, 25.6 pixels per clock.
@@ -72,7 +69,7 @@ does not replace top-eco-6.
      - The compactor takes 14 words a cycle into an accumulator of at least 24
        words (raised from 22 by R2-5).
      - ``fbc_tile_tb +test=worst``, and the tile's sign-off timing on
-       release-3 (setup +9.2 ps at SS after extraction, SIGNOFF PASS)
+       release-6 (setup +17.3 ps at SS after extraction, SIGNOFF PASS)
    * - DR-5
      - Tile A is open with 40 quads when ``pwr_sleep_req`` rises, and the next
        quad opens tile B. A drain that refuses new tiles never completes A, so
@@ -81,7 +78,7 @@ does not replace top-eco-6.
      - The drain keeps the normal slot rules, and the lanes stop only when every
        slot is empty and all work is out.
      - ``fbc_top_tb +test=sleep`` and ``fbc_top_tb +test=drain_lanes_last``,
-       passing on top-eco-6's netlists in its sign-off, and the Murphi lane
+       passing on release-6's netlists in its sign-off, and the Murphi lane
        model
    * - DR-6
      - The SoC drops ``pwr_sleep_req`` while ``VDD_SW`` is still falling. The
@@ -92,10 +89,11 @@ does not replace top-eco-6.
        a fall while awake closes the clamps and sets ``rail_fault``, and a wake
        time-out sets ``wake_timeout``.
      - ``fbc_top_tb +test=sleep`` (early wake, fall while awake) and
-       ``fbc_top_tb +test=regs`` (wake time-out), passing on top-eco-6's
+       ``fbc_top_tb +test=regs`` (wake time-out), passing on release-6's
        netlists in its sign-off, and the four-state runs ``early_wake``,
        ``rail_fault`` and ``lost_rail`` of ``scripts/power_sim.sh``. These
-       pass on the RTL and on top-eco-6's final netlists (``--netlist``).
+       pass on the RTL, and with ``--netlist`` they last passed on
+       top-eco-6's final netlists, not the current database.
    * - DR-7
      - ``pwr_*`` flops on ``reg_clk`` take their reset values on a pulse of
        ``rst_reg_n`` alone, which asks for the rail during sleep or cuts it
@@ -105,10 +103,10 @@ does not replace top-eco-6.
      - ``pwr_*`` outputs follow the sequencer through synchronizers that
        ``rst_reg_n`` does not reset, and ``test_mode`` holds ``pwr_off_req``
        low. The specification states what each reset alone does.
-     - ``fbc_top_tb +test=resets``, passing on top-eco-6's netlists in its
+     - ``fbc_top_tb +test=resets``, passing on release-6's netlists in its
        sign-off, and ``scripts/scan_shift.sh``, which shifts through every
        chain and checks that ``pwr_off_req`` stays low. It passes at both
-       levels on top-eco-6's final netlists, through all 21 chains. On
+       levels on release-6's final netlists, through all 21 chains. On
        release-2's netlists chains 0 to 13 gave wrong bits (see R3-8).
    * - DR-8
      - Tiles 4m and 4m+1 finish in the same cycle. The second insert reads the
@@ -118,7 +116,7 @@ does not replace top-eco-6.
      - A header whose set is in the tag pipeline is stalled or given the
        pending tag word.
      - Murphi header-cache model (``make model``), and
-       ``fbc_top_tb +test=hdrcoll``, passing on top-eco-6's netlists in its
+       ``fbc_top_tb +test=hdrcoll``, passing on release-6's netlists in its
        sign-off
    * - DR-9
      - Top and tile each keep 0.45 ns of a crossing path, 0.90 ns against
@@ -128,32 +126,28 @@ does not replace top-eco-6.
      - Into the tile 0.40 + 0.40 ns, out of it 0.35 + 0.45 ns. The header path
        is registered in each spine segment, and the top's tree reaches each
        tile clock pin early by the tile's insertion delay.
-     - ``scripts/flat_timing.sh``, which passes on top-eco-6 in every mode
-       at SS and FF, with setup +32.3 ps into the tiles and +64.5 ps out of
-       them at SS, hold +2.3 ps into them and +5.9 ps out of them at FF, and
-       the top's own paths at +0.7 ps setup and +4.3 ps hold. On top-route-11
-       without an ECO the top's own paths missed (see R3-12).
-       ``scripts/clock_skew.sh`` fails on top-eco-6: the port registers of
-       both levels spread 80.0 ps at SS against 44.4 ps, while the tiles'
-       port registers are only 6.4 ps (SS) and 18.9 ps (FF) behind the top's
-       boundary registers on average (see R3-10 and R3-11). On
-       top-eco-7, with clock corrections in the ECO stage,
-       ``scripts/clock_skew.sh`` still fails at 56.2 ps (SS) and 49.1 ps (FF).
-       Flat timing fails there on the top's own paths (setup -65.7 ps at SS,
-       hold -7.7 ps at FF), while setup into the tiles is +32.2 ps and out of
-       them +63.2 ps at SS, and hold into them +2.2 ps at FF (see R3-12).
+     - ``scripts/flat_timing.sh``, which had not completed on release-6
+       when this table was written. It last passed on top-eco-6, not the
+       current database, in every mode at
+       SS and FF, with setup +32.3 ps into the tiles and +64.5 ps out of them
+       at SS, hold +2.3 ps into them and +5.9 ps out of them at FF, and the
+       top's own paths at +0.7 ps setup and +4.3 ps hold.
+       ``scripts/clock_skew.sh`` has not run on release-6. It failed on
+       top-eco-6, not the current database, where the port registers of
+       both levels spread 80.0 ps at SS against 44.4 ps while the tiles'
+       port registers were only 6.4 ps (SS) and 18.9 ps (FF) behind the
+       top's boundary registers on average (see R3-10 and R3-11).
    * - DR-10
      - Skid entries on every registered stream and a header deserializer per
        lane bring the top to about 21,000 cells against an estimate of 17,000.
      - minor
      - The estimate is raised to 20,000, with one shared header deserializer
        behind the arbiter.
-     - Counts only, with no test. In release-2 the tile has 31,260 cells
-       and the top 42,002 of its own, so the top is more than twice the
-       raised estimate. The reasons are in the specification, section
-       "Sizes", and in record tile-synth-1. No later record gives the counts.
-       The sign-off ``size`` check passes on release-3's tile and on
-       top-eco-6.
+     - Counts only, with no test. In release-6 the tile has 31,260 cells
+       and the top 42,197 of its own after synthesis, so the top is more
+       than twice the raised estimate. The reasons are in the specification,
+       section "Sizes", and in record tile-synth-1. The sign-off ``size``
+       check passes on both levels of release-6.
    * - DR-11
      - The fake SRAM Liberty charges about 6 mW for a regfile at speed, and
        sign-off adds the 3 mW estimate to it. Staging comes to 97 mW instead of
@@ -162,11 +156,10 @@ does not replace top-eco-6.
      - Flow and sign-off read a run-time copy of each SRAM Liberty with its
        internal power removed, and drop figures are marked as estimates.
      - ``scripts/sram_liberty.py`` writes the Liberty copies. The tile's
-       sign-off drop passes on release-3 (0.34% of VDD). The top's ``ir``
-       and ``power`` checks pass on top-eco-6, with a static drop of 1.30,
-       1.71 and 1.74% on VDD, VDD_SW and VSS against 1.8%, and its sign-off
-       gives 185.1 mW for the block. Release-2, an older database, gave
-       184.3 mW at SS.
+       sign-off drop passes on release-6 (0.34% of VDD). The top's ``ir``
+       and ``power`` checks pass on release-6, with a static drop of 1.31,
+       1.71 and 1.74% on VDD, VDD_SW and VSS against 1.8%, and 184.7 mW for
+       the block at SS, in which each SRAM counts with its estimate.
    * - DR-12
      - A tile that ends in a 7-word partial beat completes it with beat 62, and
        the next incompressible tile's beat 0 follows at once, so a one-beat
@@ -174,7 +167,7 @@ does not replace top-eco-6.
      - minor
      - A one-beat output buffer follows the compactor, inside the 16-cycle
        transit budget.
-     - ``fbc_tile_tb +test=dr12``, passing in release-3's sign-off
+     - ``fbc_tile_tb +test=dr12``, passing in release-6's tile sign-off
    * - R2-1
      - Two tiles are interleaved, each with a first subblock of 31 words and
        raw subblocks after it. With words packed across subblocks, each raw
@@ -182,7 +175,8 @@ does not replace top-eco-6.
      - major
      - Every subblock starts on a new body beat, and sizes for offsets count
        whole beats. A subblock then takes at most four beats.
-     - ``fbc_tile_tb +test=interleave31``, passing in release-3's sign-off
+     - ``fbc_tile_tb +test=interleave31``, passing in release-6's tile
+       sign-off
    * - R2-2
      - A tile is drawn again while its slot is still being replayed. Its new
        quads join the old slot and overwrite staged quads that have not been
@@ -191,7 +185,7 @@ does not replace top-eco-6.
      - A slot stops matching once all 64 of its quads are present. A later quad
        with the same coordinates opens the other slot or waits, and the older
        slot is replayed first.
-     - ``fbc_top_tb +test=orders``, passing on top-eco-6's netlists in its
+     - ``fbc_top_tb +test=orders``, passing on release-6's netlists in its
        sign-off, and the Murphi lane model
    * - R2-3
      - Two headers of one tile finish four cycles apart, one from each slot.
@@ -201,8 +195,8 @@ does not replace top-eco-6.
      - Each slot has a finished-header register separate from its running
        context. Completion stalls only when that slot's previous header has
        not been sent.
-     - ``fbc_tile_tb +test=slots``, passing in release-3's sign-off, and
-       ``fbc_top_tb +test=hdrcoll``, passing in top-eco-6's
+     - ``fbc_tile_tb +test=slots``, passing in release-6's tile sign-off,
+       and ``fbc_top_tb +test=hdrcoll``, passing in release-6's top sign-off
    * - R2-4
      - ``rst_core_n`` is pulsed alone with the rail up. A sequencer that waits
        for a rising edge of ``pwr_good`` never restarts the tiles, and one that
@@ -211,9 +205,10 @@ does not replace top-eco-6.
      - The sequencer resets to a clamped restart state with ``pwr_off_req``
        low. It accepts ``pwr_good`` held high for the settle time without an
        edge, and if ``pwr_good`` falls it stays clamped and starts again.
-     - ``fbc_top_tb +test=resets``, passing in top-eco-6's sign-off, and the
+     - ``fbc_top_tb +test=resets``, passing in release-6's sign-off, and the
        four-state run ``core_reset`` of ``scripts/power_sim.sh``, which
-       passes on the RTL and on top-eco-6's final netlists
+       passes on the RTL and last passed on top-eco-6's final netlists, not
+       the current database
    * - R2-5
      - A subblock of 10 words, one with constant Y and every plane of Co, Cg
        and A, and one of opaque colour noise. With packing across subblocks
@@ -222,7 +217,7 @@ does not replace top-eco-6.
      - The accumulator is built and timed for 24 words. With beat alignment the
        same sequence reaches 23, and it stays a directed test.
      - ``fbc_tile_tb +test=case5``, and the tile's sign-off timing on
-       release-3 (setup +9.2 ps at SS)
+       release-6 (setup +17.3 ps at SS)
    * - R3-1
      - Found by the four-state simulation. ``pwr_good`` falls while the tiles
        are awake and their outputs become unknown at once. The fall passes a
@@ -236,8 +231,9 @@ does not replace top-eco-6.
        because it would put an unbounded asynchronous path into every clamp
        and the always-on flops behind it.
      - four-state run ``rail_fault`` of ``scripts/power_sim.sh`` with the
-       eight-cycle lead, passing on the RTL and on top-eco-6's final
-       netlists. On the RTL it fails with ``+fault_lead=3``.
+       eight-cycle lead, passing on the RTL and last on top-eco-6's final
+       netlists, not the current database. On the RTL it fails with
+       ``+fault_lead=3``.
    * - R3-2
      - Found on the global routes of run top-route-4. The power sequencer's
        counter missed setup by 69.5 ps at SS on 18 endpoints, because the
@@ -251,12 +247,11 @@ does not replace top-eco-6.
        when a quad taken before the close reopens the lanes.
      - ``fbc_top_tb +test=drain_lanes_last`` (a lane as the last to empty,
        the four-cycle window and a quad offered too late) and
-       ``fbc_top_tb +test=sleep``, both passing in top-eco-6's sign-off,
+       ``fbc_top_tb +test=sleep``, both passing in release-6's sign-off,
        and the top's sign-off timing. The counter (``u_pwr_seq.count``) had
-       +44.0 ps of setup at SS on release-2. No later record gives its slack.
-       The worst setup paths of top-route-11 were the quad inputs of lanes 4
-       and 5, and the worst setup on top-eco-6 is +6.7 ps at SS in ``func``
-       (``body4_data[5]``).
+       +44.0 ps of setup at SS on release-2. No later record gives its
+       slack, and every setup item of release-6's sign-off passes (worst
+       +5.7 ps at SS in ``sleep``).
    * - R3-3
      - Found by ``scripts/check_upf.py`` on top-route-5. Nine of the 1,648
        tile outputs passed an always-on buffer ahead of their clamp (two scan
@@ -266,10 +261,10 @@ does not replace top-eco-6.
      - The flow places every clamp beside its tile pin and keeps repair off
        the nets from the tile outputs to the clamps. Setup repair makes no
        pin swaps, which would move a clamp's input net.
-     - ``scripts/check_upf.py`` (``make upf-check``), which last ran on
-       top-route-11's final databases without an ECO and passes there with
-       all 1,648 outputs reaching the top through their clamps alone. It has
-       not run on top-eco-6.
+     - ``scripts/check_upf.py`` (``make upf-check``), which has not run on
+       release-6. It last passed on top-route-11's final databases without
+       an ECO, not the current database, with all 1,648 outputs reaching
+       the top through their clamps alone.
    * - R3-4
      - Found at the top's clock tree. Synthesis merged the eight lanes' clamp
        enable flops into one, which drove the clamps of every tile across the
@@ -278,13 +273,13 @@ does not replace top-eco-6.
      - The flow makes a copy of the flop and its pass gate for each lane at
        global placement and stitches the seven copies into the top's scan
        chains.
-     - ``scripts/check_upf.py``, which passes on top-route-11's final
-       databases without an ECO with each lane's clamps on their own enable
-       flop, and has not run on top-eco-6. The top's sign-off timing gave
+     - ``scripts/check_upf.py``, which last passed on top-route-11's final
+       databases without an ECO, not the current database, with each lane's
+       clamps on their own enable flop. The top's sign-off timing gave
        +31.2 ps of setup at SS on the worst path from a clamp enable in
        release-2, and no later record gives it. With the fix of R3-8, the
        top's RTL and equivalence checks and ``scripts/scan_shift.sh`` pass on
-       top-eco-6.
+       release-6.
    * - R3-5
      - Found while measuring source orders on the top bench. Two tiles
        interleaved quad by quad on a lane arrive together and share the
@@ -310,8 +305,9 @@ does not replace top-eco-6.
        ``test_mode`` after their clamps, so they stay low in functional use.
        The specification lists this RTL change in section "RTL freeze".
      - ``scripts/power_sim.sh --netlist`` (``make power-sim-netlist``), which
-       passes its six runs on release-2 with no bit masked and on top-eco-6's
-       final netlists. It failed all six on top-route-6.
+       has not run on release-6. It passed its six runs with no bit masked on
+       release-2 and last on top-eco-6's final netlists, not the current
+       database. It failed all six on top-route-6.
    * - R3-7
      - Found by comparing the flow's report of top-route-7 with timing on
        its extracted wires (record top-ir-1). The port budgets count from the
@@ -326,15 +322,16 @@ does not replace top-eco-6.
      - The route stage reads the constraints again after global routing, on
        its parasitics, and the final stage after extraction (commit
        ``ccf5104``).
-     - The ECO stage's reading before repair on top-route-11, setup
-       -144.2 ps at SS and hold -12.6 ps at FF, against the sign-off's
-       -143.8 and -12.6 ps on the same database and the same worst setup
-       path. No check compares the two. Flat timing took its budget
-       reference from a tile register on top-route-10, which started its
-       input delays about 100 ps late. With the tiles on the top's clock in
-       top-route-11, flat timing and the sign-off agree within 10 ps on the
-       top's own paths (-153.4 against -143.8 ps). On top-eco-6 flat timing
-       reads them 6 ps below the sign-off (+0.7 against +6.7 ps).
+     - No check compares the flow's timing with the sign-off. On release-5
+       the ECO stage read +2.5 ps of setup at SS on its own extraction where
+       the sign-off read -0.7 ps on the same path (``hdr_ready``), and the
+       stage, which then sized only endpoints below 0 ps, left it alone.
+       Since commit ``219d86b`` it sizes every endpoint under its setup
+       margin and runs a second pass when setup stays under 5 ps at SS. On
+       release-6 every setup item of the sign-off passes, with +5.7 ps at
+       SS in ``sleep`` the worst. Flat timing last read the top's own paths
+       6 ps below the sign-off (+0.7 against +6.7 ps) on top-eco-6, not the
+       current database.
    * - R3-8
      - Found on release-2 by the top's sign-off equivalence and RTL checks and
        by the scan shift. Global placement copies each lane's clamp pass gate
@@ -351,9 +348,7 @@ does not replace top-eco-6.
        the other. Placement stops with an error unless exactly one input leads
        back (commit ``2967a55``).
      - The error stop in global placement, and the top's equivalence and RTL
-       checks and ``scripts/scan_shift.sh``. On top-eco-6 the RTL and
-       equivalence checks and the scan shift pass. They first passed on the
-       flavour-only variant of top-route-10.
+       checks and ``scripts/scan_shift.sh``, which all pass on release-6.
    * - R3-9
      - Found by the top's sign-off timing on release-2. The core reset
        synchronizer reaches every flop of the core clock through a buffer
@@ -368,10 +363,9 @@ does not replace top-eco-6.
        converge and was stopped, so neither change was kept, and which of
        them caused it was not separated. No record since release-2 names the
        path as a worst path, and ``signoff/pending`` no longer lists it.
-     - The top's sign-off timing, open on release-2 at -61.0 ps. On the
-       global routes of release-3 the worst setup path lay in the header
-       stage, and on top-route-11 the worst setup paths were the quad inputs
-       of lanes 4 and 5. No later record gives this path's slack.
+     - The top's sign-off timing, open on release-2 at -61.0 ps. No later
+       record gives this path's slack, and every setup item of release-6's
+       sign-off passes.
    * - R3-10
      - Found by flat timing and the clock check across both levels on
        top-route-10. The tiles' port registers were clocked 108.6 ps after
@@ -387,17 +381,15 @@ does not replace top-eco-6.
        pin plus its view's insertion delay plus 45 ps, and aims the groups at
        the latest tile where that is later than their 90th percentile
        (commits ``9bd4b7b`` to ``1e4b713``).
-     - ``scripts/clock_skew.sh`` and ``scripts/flat_timing.sh``. On
-       top-route-11 the tiles' port registers were 7.1 ps (SS) and 19.2 ps
-       (FF) behind the top's boundary registers on average, hold into the
-       tiles was met (+2.3 ps at FF), and flat timing agreed with the
-       sign-off within 10 ps on the top's own paths. On top-eco-6, which
-       keeps that tree, the tiles' port registers are 6.4 ps (SS) and
-       18.9 ps (FF) behind on average and flat timing passes, while
-       ``scripts/clock_skew.sh`` still fails on R3-11. On top-eco-7, with
-       clock corrections in the ECO stage, the tiles' port registers are
-       22.7 ps behind the top's boundary registers on average at SS (worst
-       pair 92.6 ps), and both checks fail there too.
+     - ``scripts/clock_skew.sh`` and ``scripts/flat_timing.sh``, neither of
+       which had completed on release-6 when this table was written. On
+       top-eco-6, not the current
+       database, the tiles' port registers were 6.4 ps (SS) and 18.9 ps (FF)
+       behind the top's boundary registers on average and flat timing
+       passed, while ``scripts/clock_skew.sh`` failed on R3-11. On the
+       global routes of release-5, not the current database, the tiles'
+       registers were clocked 14.8 to 38.3 ps before the mean of the top's
+       core-clock flops (route stage).
    * - R3-11
      - Found on top-route-11. Long clock nets route far slower than their
        placement estimates (the trunk's root net 39.2 ps on the estimates and
@@ -406,24 +398,21 @@ does not replace top-eco-6.
        SS, and the tiles of lanes 4 to 7 are clocked after those of lanes 0
        to 3.
      - major
-     - Open, and listed in ``signoff/pending``. The next change is to route
-       the tree's long nets on the layers that it is timed with, or to
-       repeat them, ahead of the balancing. The ECO stage also corrects the
-       routed tree before its data repairs, by splitting slow leaves and by
+     - The trunk and the tree's long wires are repeated ahead of the
+       balancing (commit ``a05ee39``). The ECO stage corrects the routed
+       tree before its data repairs, by splitting slow leaves and by
        flavour swaps of the tree cells above late port registers (commit
-       ``f10984f``).
-     - The sign-off ``clocks`` check, open on top-eco-6 (15 of 24 items),
-       which keeps top-route-11's tree. There the port registers are 87.8 ps
-       from their mean at SS against 44.4 ps, and the clock slew is 80.4 ps
-       at TT on 24 pins against 60 ps. ``scripts/clock_skew.sh`` fails on
-       top-eco-6 at 80.0 ps (SS) and 50.4 ps (FF). On top-eco-7 the clock
-       corrections of the ECO stage split seven leaves and swapped 111 tree
-       cells, and ``clocks`` passes 22 of its 24 items. The clock slew passes
-       in every mode and the port registers pass at TT and FF. The check stays
-       open, because one port register (``u_hdr_cache.queue_valid[0]``) is
-       67.4 ps after the mean at SS in ``func`` and ``sleep``, and why it is
-       late has not been traced. Run top-eco-7 is not the reference database
-       (see R3-12).
+       ``f10984f``), and a leaf that an earlier pass split is left whole
+       (commit ``7f1c674``). The clock check across both levels stays open
+       and is listed in ``signoff/pending``.
+     - The sign-off ``clocks`` check, which passes on release-6. The port
+       registers lie within 35.2 ps of their mean at SS in ``func`` against
+       44.4 ps, with none of 4,550 over, and the clock slew is 47.9 ps at TT
+       against 60 ps.
+       ``scripts/clock_skew.sh`` has not run on release-6. It failed on
+       top-eco-6 at 80.0 ps (SS) and 50.4 ps (FF), and on top-eco-7, with
+       the ECO stage's clock corrections, at 56.2 ps (SS) and 49.1 ps (FF),
+       neither of which is the current database.
    * - R3-12
      - Found on top-route-11. The quad inputs of lanes 4 and 5 miss setup by
        143.8 ps at SS on 294 endpoints. The worst port (``quad5_data[95]``)
@@ -432,19 +421,34 @@ does not replace top-eco-6.
      - major
      - The ECO stage sizes by ``replace_cell`` instead of the resizer,
        whose callback stopped on the routed top, and routes only the nets it
-       changes. The route and clock-tree stages now spread hold chains
-       between driver and loads (first run on top-route-12). The ECO stage's
-       hold repair now spreads its delay cells in the same way, and the stage
-       runs a second time on its own routed result where the first pass
-       misses (commit ``f5b414c``). No run has covered that commit yet.
-     - The top's sign-off timing, which passes on top-eco-6 (top-route-11
-       through the ECO) in every mode at SS and FF, with setup +6.7 ps and
-       hold +4.3 ps at FF. It fails on top-eco-7. There the clock corrections
-       brought lane 5's quad pin registers to the mean, and their inputs,
-       which had met their budget only with the registers clocked 80 ps late,
-       miss setup by 47.8 ps at SS after the routing of the ECO stage
-       (``quad5_data[27]``). The ``electrical`` check fails there too, with 9
-       pins over the slew limit of 0.32 ns (up to 0.537 ns) on the scan
-       connections of lane 5's quad pin registers, where the stage's hold
-       repair placed its delay cells beside their loads, far from the driving
-       flop.
+       changes. The route and clock-tree stages spread hold chains between
+       driver and loads, and so does the ECO stage's hold repair. The ECO
+       stage runs a second time on its own routed result where the first
+       pass misses (commit ``f5b414c``). Its routing repeats in rounds, each
+       in an OpenROAD session of its own, and frees the nets at the router's
+       leftover violations for the next round (commits ``35787cf`` and
+       ``67a5e68``).
+     - The top's sign-off timing on release-6, which passes in every mode at
+       SS, TT and FF, with setup +10.7 ps at SS in ``func`` and hold +3.2 ps
+       at FF. The quad inputs meet their budget (+11.0 ps at
+       ``quad1_pos[4]``), and the ``electrical`` check passes with no pin
+       over a limit.
+   * - R3-13
+     - Found by the top bench's ``regrace`` run. A read of ``SETTLE`` that
+       the core performed as ``rst_core_n`` fell was performed again once
+       the reset ended, because the core reset cleared the core side's
+       request synchronizer and acknowledge while the acknowledge was still
+       crossing. The held read data changed just before the register side
+       copied it, and the read returned 256 instead of 300 in 126 of 324
+       trials.
+     - major
+     - The core side's request synchronizer and acknowledge in
+       ``fbc_reg_cdc`` have no reset, and a core reset only holds back a new
+       access (commit ``219d86b``). The specification lists the change in
+       section "RTL freeze" and describes the crossing in section "Register
+       port and its crossing".
+     - ``fbc_top_tb +test=regrace``, passing on release-6's RTL and netlists
+       in its sign-off, and ``make fbc_top-crossing`` in CI, which runs it
+       with the checks inside ``fbc_reg_cdc`` (each access performed once
+       and never in reset). The ``regreset`` run covers the earlier change
+       to the held read data.

@@ -12,104 +12,157 @@ chip. Port behaviour, registers and the encoded format are in the
 specification*.
 
 Every figure below names the run that measured it. Records of the runs are
-kept with the project, and ``record top-eco-6`` refers to the record of that
-name. The tile's figures come from release-3, in which ``make signoff`` built
-the tile from a clean checkout of commit ``8a4ed48`` and signed it off.
+kept with the project, and ``record release-6`` refers to the record of that
+name.
 
-The top's reference database is top-eco-6. That run took the routed and
-extracted database of top-route-11 (commit ``1e4b713``) through the ECO stage
-of commit ``0f0b678``, the final stage, the GDS and the sign-off. Some of
-the top's figures come from top-route-11 itself, the routed database before
-that ECO, and the row then names it. Where no later run measured a figure, it comes from release-2
-(commit ``ccf5104``) or an earlier run, and the row says that the database is
-not the current one.
-
-Run top-eco-7 (commits ``f10984f`` and ``e964ced``) took the same routed
-database through an ECO stage that adds clock corrections. Its clock figures
-are given beside those of top-eco-6 and top-route-11 and name record
-top-eco-7, and section "Status" says why it does not replace top-eco-6.
+The current database of both levels is release-6. In that run ``make
+signoff`` started from a clean checkout of commit ``219d86b``, and the
+checkout was brought forward to commits ``b887273``, ``35787cf``,
+``67a5e68``, ``cfe8973``, ``7f1c674`` and ``36e8821``, each before the stages
+that it changes had started. The tile's build folder was taken over from
+release-5. The tile's inputs are the same in both runs and the flow judges a
+stage by the content of its inputs, so the tile was not rebuilt, and its
+figures are those of release-5's tile. Some of the project's own checks had
+not completed on release-6 when these notes were written. Their rows name the
+older run that last measured them and say that it is not the current
+database.
 
 ``make handoff`` last ran in release-2 and wrote the views from that run's
-tile and top. Both levels have been routed again since, so the views that you
-receive do not match the current tile or top. A figure taken from the views
-themselves is marked ``make handoff`` and belongs to release-2.
+tile and top. Both levels have been built again since, so the views that you
+receive do not match release-6. A figure taken from the views themselves is
+marked ``make handoff`` and belongs to release-2.
 
 Status
 ------
 
-The tile is signed off. Release-3 ends SIGNOFF PASS in the ``func``,
-``sleep`` and ``shift`` modes (26 checks), and ``signoff run --release``
+The tile is signed off. On release-6 it ends SIGNOFF PASS in the ``func``,
+``sleep`` and ``shift`` modes (27 checks), and ``signoff run --release``
 passes on it (28 checks).
 
-The top is not signed off. Its reference database is top-eco-6, in which
-the ECO stage of commit ``0f0b678`` took top-route-11's routed database from
--144.2 ps of setup at SS to +8.4 ps in the flow's own timing. The stage
-swapped 1,273 cells to faster flavours, sized five cells and repaired hold
-with 16 cells. It then routed only the 47 nets that it had changed, with
-62,846 wires held and checked unchanged and no violation left by the router.
+The top is not yet signed off. Its ECO stage repairs the routed and extracted
+database with flavour swaps, sizing, clock corrections and hold repair, and
+routes only the nets that it has changed, with every other wire held and
+checked unchanged. On release-6 every timing item of the top's sign-off
+passes in every mode and corner. The sign-off still ends SIGNOFF FAIL with 28
+checks passed, because the ``slack`` check also judges a pending row written
+for release-5's setup miss, under which nothing fails any more ("nothing
+fails under the pending row fbc_top:slack: remove the row"). That row has
+since been removed (commit ``36e8821``). A ``signoff run --release`` of the
+top was started after the removal and had not ended when these notes were
+written, so no result of it is given here.
 
-The whole sign-off of top-eco-6 ends SIGNOFF FAIL with 27 checks passed,
-``clocks`` open and ``record`` failed. The ``slack`` check passes in the
-``func``, ``sleep`` and ``shift`` modes at SS and FF. The worst setup is
-+6.7 ps at SS in ``func`` (``body4_data[5]``) and +5.8 ps in ``sleep``, and
-the worst hold is +4.3 ps at FF and +10.6 ps at SS in every mode. The
-``electrical``, ``equiv``, ``gatesim``, ``power``, ``ir``, ``rtl``, DRC, LVS,
-``routing`` and ``levels`` checks pass among others. The ``record`` check
-compares against release-2's recorded figures and fails on the cell area, the
-excepted endpoints, the wire length and the setup slack, which is now better
-than recorded. Of the project's own checks, flat timing and the scan shift
-pass on top-eco-6, and the clock check across both levels fails. The open
-items, as ``signoff/pending`` lists them:
+Among the checks that pass are ``electrical``, ``equiv``, ``rtl``,
+``gatesim`` (24 items, every bench run on the synthesized and the final
+netlist), ``crossings``, ``clocks``, ``power``, ``ir``, ``routing``,
+``levels``, DRC and LVS. The top bench covers 99.36% of lines and 99.12% of
+branches, and it catches 93.3% of all mutants and 100% of the control
+mutants.
 
 .. list-table::
    :header-rows: 1
 
-   * - Open check
-     - Figure
+   * - Figure
+     - Value
      - Limit
      - Run
-   * - port registers against their mean at SS, TT and FF
-     - 87.8, 76.9 and 67.4 ps (659 of 4,549 over at SS, lane 5's quad pin
-       registers the latest)
+   * - tile, setup after extraction at SS, TT and FF, every mode
+     - +17.3, +147.2 and +201.6 ps
+     - 0
+     - release-6, tile sign-off
+   * - tile, hold after extraction at FF, every mode
+     - +8.3 ps
+     - 0
+     - release-6, tile sign-off
+   * - tile, slew, every mode and corner
+     - 0.2615 ns worst, 0 pins over
+     - 0.32 ns
+     - release-6, tile sign-off
+   * - tile, port registers against their mean at SS, TT and FF
+     - 13.9, 12.5 and 11.4 ps, 0 of 380 over
      - 44.4 ps
-     - top-eco-6, sign-off
-   * - port registers against their mean at SS, TT and FF, with clock
-       corrections in the ECO stage
-     - 67.4 ps at SS on one register of 4,549
-       (``u_hdr_cache.queue_valid[0]``), within the limit at TT and FF
-     - 44.4 ps
-     - top-eco-7, sign-off
-   * - clock slew at TT
-     - 80.4 ps on 24 pins (lane 6's quad slice)
+     - release-6, tile sign-off
+   * - tile, clock slew at TT
+     - 43.5 ps, 0 pins over
      - 60 ps
-     - top-eco-6, sign-off
-   * - clock slew at TT, with clock corrections in the ECO stage
-     - within the limit in every mode
+     - release-6, tile sign-off
+   * - top, setup after extraction at SS in ``func``, ``sleep`` and
+       ``shift``
+     - +10.7, +5.7 and +247.3 ps
+     - 0
+     - release-6, top sign-off
+   * - top, worst setup paths at SS in ``func``
+     - +10.7 ps to the output ``body2_data[35]``, +11.0 ps from the input
+       ``quad1_pos[4]`` to lane 1's quad pin register
+     - 0
+     - release-6, top sign-off
+   * - top, hold after extraction at FF, every mode
+     - +3.2 ps (lane 6's quad pin register to its skid register)
+     - 0
+     - release-6, top sign-off
+   * - top, hold after extraction at SS, every mode
+     - +5.2 ps
+     - 0
+     - release-6, top sign-off
+   * - top, slew, every mode and corner
+     - 0.294 ns worst, 0 pins over
+     - 0.32 ns
+     - release-6, top sign-off
+   * - top, port registers against their mean at SS, TT and FF in ``func``
+     - 35.2, 27.2 and 28.6 ps, 0 of 4,550 over
+     - 44.4 ps
+     - release-6, top sign-off
+   * - top, clock slew at TT
+     - 47.9 ps, 0 pins over
      - 60 ps
-     - top-eco-7, sign-off
-   * - port registers of both levels together against their mean, SS and FF
-       (``scripts/clock_skew.sh``)
-     - 80.0 and 50.4 ps
-     - 44.4 ps
-     - top-eco-6
-   * - port registers of both levels together against their mean, SS and FF,
-       with clock corrections in the ECO stage (``scripts/clock_skew.sh``)
-     - 56.2 and 49.1 ps
-     - 44.4 ps
-     - top-eco-7
+     - release-6, top sign-off
+   * - top, cells after synthesis and placed, wire
+     - 42,197 and 57,651 cells, 736,971 um
+     - none
+     - release-6, top sign-off
 
-The clock items come from long clock nets that route far slower than their
-placement estimates, so a tree balanced on the estimates parts on the routes.
-The ECO stage of top-eco-6 leaves top-route-11's tree as it was, and the items
-stay open there.
+The project's own checks run one after another beside the top's sign-off.
+On release-6 the scan shift had passed and flat timing was still running when
+these notes were written, and the checks after it had not started. Those
+checks keep the results of older databases:
 
-Before that ECO, top-route-11 missed setup at SS by 143.8 ps on 294 endpoints
-at the quad inputs of lanes 4 and 5, because the route stage's hold cells sit
-beside their loads, far from the port, and take their input at a 250 ps edge.
-The swaps and sizing of top-eco-6 close those paths. Flat timing
-(``scripts/flat_timing.sh``) on top-eco-6's final netlists with release-3's
-tile passes in every mode at SS and FF. Its worst slack in ``func`` by class
-of path:
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - scan shift through every chain (``make scan-shift``)
+     - PASS, 21 chains in Verilator and in four-state Icarus,
+       ``pwr_off_req`` low throughout
+     - release-6
+   * - flat timing of the top with its tiles (``make flat-timing``)
+     - PASS in every mode at SS and FF (table below)
+     - top-eco-6 with release-3's tile, not the current database
+   * - port registers of both levels together against their mean, SS and
+       FF (``make clock-skew``), limit 44.4 ps
+     - FAIL, 80.0 and 50.4 ps
+     - top-eco-6, not the current database
+   * - the same, with clock corrections in the ECO stage
+     - FAIL, 56.2 and 49.1 ps
+     - top-eco-7, not the current database
+   * - channels between the tiles (``make fbc_top-channels``)
+     - PASS
+     - release-2, not the current database
+   * - power intent on the final databases (``make upf-check``)
+     - PASS, 894,251 checks, all 1,648 tile outputs reaching the top
+       through their clamps alone, each lane's clamps on their own enable
+       flop
+     - top-route-11 before any ECO, not the current database
+   * - four-state power simulation on the final netlists (``make
+       power-sim-netlist``)
+     - PASS, 6 runs
+     - top-eco-6 with release-3's tile, not the current database
+   * - hand-off views (``make handoff``)
+     - written
+     - release-2, not the current database
+
+Flat timing was last completed on top-eco-6's final netlists with release-3's
+tile. Its worst slack in ``func`` by class of path:
 
 .. list-table::
    :header-rows: 1
@@ -117,42 +170,30 @@ of path:
    * - Paths
      - Setup at SS
      - Hold at FF
+     - Run
    * - into the tiles
      - +32.3 ps
      - +2.3 ps
+     - top-eco-6, not the current database
    * - out of the tiles
      - +64.5 ps
      - +5.9 ps
+     - top-eco-6, not the current database
    * - inside the tiles
      - +9.2 ps
      - +7.2 ps
+     - top-eco-6, not the current database
    * - the top's own paths
      - +0.7 ps
      - +4.3 ps
+     - top-eco-6, not the current database
 
-The top's own paths come out 6 ps below the sign-off's +6.7 ps, because flat
-timing takes the port budgets' reference register over the registers of both
-levels.
+Flat timing takes the port budgets' reference register over the registers of
+both levels, so it can read the top's own paths a few picoseconds away from
+the top's sign-off (on top-eco-6, +0.7 against +6.7 ps).
 
-In top-eco-7 the clock corrections in the ECO stage (section "Clocks and port
-budgets") split seven slow clock leaves and swapped 111 tree cells to a faster
-flavour, and the sign-off's ``clocks`` check passed 22 of its 24 items,
-against 15 on top-eco-6. The clock slew passes in every mode and the port
-registers pass at TT and FF. At SS one port register
-(``u_hdr_cache.queue_valid[0]``) stays over the limit in ``func`` and
-``sleep``, and why it is late has not been traced. Run top-eco-6 stays the
-reference database of the top, because top-eco-7's routed changes miss setup
-by 47.8 ps at lane 5's quad inputs and the slew limit on 9 pins, with up to
-0.537 ns (section "Known limits").
-
-The project's UPF check (``make upf-check``) has not run on top-eco-6. It
-last ran on top-route-11's final databases without an ECO, where it passes
-with all 1,648 tile outputs reaching the top through their clamps, each
-lane's clamps on their own enable flop, and 894,251 checks in all. The
-four-state power simulation on the final netlists (``make
-power-sim-netlist``) passes all six runs on top-eco-6's final netlist with
-release-3's tile netlist. Expect the top's views to change when the open
-items are closed.
+Expect every view to change when ``make handoff`` runs on the current
+database.
 
 Outline and layers
 ------------------
@@ -164,24 +205,23 @@ Outline and layers
      - Value
      - Run
    * - top outline
-     - 618.084 x 192.780 um
-     - top-place-1, unchanged in release-2 (119,154 um2) and rebuilt from
-       the same inputs in top-route-11
-   * - spine height, across the die
-     - 50.76 um
-     - top-place-1
-   * - east block width, full height
-     - 32.83 um
-     - top-place-1
+     - 618.084 x 192.780 um (119,154 um2)
+     - release-6, top sign-off
+   * - spine, across the die
+     - from y = 71.010 to 121.770 um (50.76 um)
+     - release-5, not measured on release-6
+   * - east block, full height
+     - from x = 585.252 um to the east edge (32.83 um)
+     - release-5, not measured on release-6
    * - tile column pitch
      - 148.608 um
-     - top-place-1
+     - release-5, not measured on release-6
    * - channels between the tiles of a row
-     - 10.908 um at the widest, no cell
-     - release-2 (``make fbc_top-channels``), not run on top-eco-6
+     - 10.908 um
+     - release-5, not measured on release-6
    * - tile outline
-     - 137.70 x 68.85 um
-     - tile-place-1, unchanged in release-2 (9,480.65 um2)
+     - 137.70 x 68.85 um (9,480.65 um2)
+     - release-6, tile sign-off
 
 Four columns of two tiles straddle the spine, so the die holds a north row and
 a south row of four tiles. North tiles are placed R0 and south tiles MX. The
@@ -290,19 +330,20 @@ views").
 Inside the block the top's tree reaches each tile's clock pin earlier by the
 tile's own insertion delay, so that the tile's registers and the top's
 registers meet at the same mean. The clock-tree stage balances the tree on
-placement estimates at SS. Since top-route-11 it counts a tile at its pin
-plus its view's insertion delay plus 45 ps, because the top's register tree
-routed faster than its estimate while the trunk to the tile clock gates did
-not (record top-route-11). The ECO stage of top-eco-6 leaves that tree as it
-was.
+placement estimates at SS. It counts a tile at its pin plus its view's
+insertion delay plus 45 ps, because the top's register tree routes faster
+than its estimate while the trunk to the tile clock gates does not (record
+top-route-11). The trunk and the tree's long wires are repeated ahead of the
+balancing (record top-route-12).
 
-On the routed and extracted top the ECO stage can correct the tree before it
+On the routed and extracted top the ECO stage corrects the tree before it
 repairs the data paths (*Bugleweed-FBC specification*, section "Clock
 tree"). It splits slow leaves and brings late port registers towards their
-mean by threshold flavour swaps of tree cells, which change no wire. In
-top-eco-7 the swaps took the 4,547 port registers from 663.4 to 798.7 ps
-(mean 713.6 ps) to 655.8 to 727.4 ps (mean 697.9 ps) at SS, in the stage's
-own timing before its routing (record top-eco-7).
+mean by threshold flavour swaps of tree cells, which change no wire. A leaf
+that an earlier pass has split is left whole, because a second split
+overloaded the balance buffer above it (commit ``7f1c674``). The stage's own
+timing has placed the port registers differently from the sign-off (record
+release-5), so take the arrivals from the sign-off rows below.
 
 The recorded arrivals, at SS where the row names no corner:
 
@@ -312,54 +353,34 @@ The recorded arrivals, at SS where the row names no corner:
    * - Figure
      - Value
      - Run
-   * - lane 0's tile clock pin, placement estimates
-     - 402.5 ps, with its registers at 700.5 ps
-     - top-route-11
-   * - mean arrival at the top's core-clock flops, placement estimates
-     - 736.6 ps over 11,724 flops
-     - top-route-11
-   * - balancing groups, a tile counted at its pin plus its own tree plus
-       45 ps, placement estimates
-     - 1,230 groups from 715.8 to 758.0 ps
-     - top-route-11
-   * - mean arrival at the top's core-clock flops, extracted wires
-     - 706.9 ps
-     - top-route-11
-   * - tile clock pins, extracted wires
-     - 399.1 to 401.2 ps for lanes 0 to 3, 439.5 to 442.0 ps for lanes 4
+   * - mean arrival at the top's port registers from ``clk_core``,
+       extracted wires, SS, TT and FF, ``func``
+     - 659.7, 471.6 and 363.4 ps
+     - release-6, top sign-off
+   * - mean arrival at the top's port registers from ``clk_reg``,
+       extracted wires, SS, TT and FF
+     - 80.2, 56.3 and 42.6 ps
+     - release-6, top sign-off
+   * - the top's port register farthest from that mean, extracted wires
+     - 624.5 ps, 35.2 ps early (``out_select[2]`` of lane 2's body slice)
+     - release-6, top sign-off
+   * - mean arrival at the tile's port registers from ``clk``, SS, TT and
+       FF
+     - 297.8, 208.0 and 157.1 ps
+     - release-6, tile sign-off
+   * - tile clock pins, global routes
+     - 453.3 to 456.6 ps for lanes 0 to 3, 473.8 to 476.8 ps for lanes 4
        to 7
-     - top-route-11
-   * - the top's latest port register, extracted wires
-     - 752.8 ps (lane 5's quad pin register), against 665 ps for the mean
-       of the port registers
-     - top-eco-6, sign-off
-   * - the top's latest port register, extracted wires, with clock corrections
-       in the ECO stage
-     - 723.5 ps (``u_hdr_cache.queue_valid[0]``), against 656.1 ps for the
-       mean of the port registers
-     - top-eco-7, sign-off
-   * - the top's boundary registers in flat timing
-     - 620.5 to 747.3 ps
-     - top-route-11 (``make clock-skew``)
-   * - the top's boundary registers in flat timing, with clock corrections
-       in the ECO stage
-     - 618.1 to 727.8 ps
-     - top-eco-7 (``scripts/clock_skew.sh``)
+     - release-5, route stage, not the current database
    * - the tile's port registers against the top's boundary registers, SS
        and FF
      - mean +6.4 and +18.9 ps (the tile later), worst pair 99.6 and 81.3 ps
-     - top-eco-6 (``scripts/clock_skew.sh``)
+     - top-eco-6 (``make clock-skew``), not the current database
    * - the tile's port registers against the top's boundary registers, SS,
        with clock corrections in the ECO stage
      - mean +22.7 ps (the tile later), worst pair 92.6 ps. The record gives
        no FF figures.
-     - top-eco-7 (``scripts/clock_skew.sh``)
-   * - the tile's port registers against the tile's mean
-     - 15.9 ps
-     - release-3
-   * - mean arrival at the top's core-clock flops on the routes, TT and FF
-     - 418.9 and 328.1 ps
-     - release-2, not the current database
+     - top-eco-7 (``make clock-skew``), not the current database
    * - shortest and longest tree from ``clk_core``, rising edge, SS, TT and
        FF
      - 458.5 and 340.5 ps, 332.1 and 266.1 ps, 255.5 and 220.0 ps (see
@@ -374,13 +395,11 @@ The recorded arrivals, at SS where the row names no corner:
      - 235.4 and 296.5 ps
      - release-2's tile, ``make handoff``, not the current tile
 
-The tile clock pins of lanes 4 to 7 trail those of lanes 0 to 3 because the
-trunk's root net routes its east branch far slower than its estimate. No run
-since release-2 has recorded the arrivals at TT and FF or written the views,
-so those rows describe an older database than top-eco-6.
-
-The spread of the port registers against their mean, for the top alone and
-for both levels together, is in section "Status".
+The tile clock pins of lanes 4 to 7 trail those of lanes 0 to 3 on the
+global routes of release-5, because the trunk's root net routes its east
+branch far slower than its estimate. No arrival at the tile clock pins on
+extracted wires is recorded for release-6, because the clock check across
+both levels has not run on it.
 
 The budgets at the top's ports are these. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` in the constraints, and every minimum delay is 0.
@@ -441,11 +460,35 @@ The block has 21 scan chains. Chain ``2t + c`` is chain c of tile t, chains 16
 to 19 are the top's on ``core_clk`` and chain 20 is the top's on ``reg_clk``,
 so no chain crosses the power boundary or a clock domain. Every scan flop has
 only an inverted output, so a chain with an odd number of flops delivers its
-bits inverted. The tile's chains hold 3,665 and 3,664 flops on the netlist
-of tile-route-7 (record tile-route-4). No later record gives the lengths.
+bits inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Run
+   * - ``2t``, chain 0 of tile t (inverting)
+     - ``core_clk`` through the tile clock gate
+     - 3,665
+     - release-5, ``make scan-shift``, the same tile as release-6
+   * - ``2t + 1``, chain 1 of tile t
+     - ``core_clk`` through the tile clock gate
+     - 3,664
+     - release-5, ``make scan-shift``, the same tile as release-6
+   * - 16 to 19 (inverting)
+     - ``core_clk``
+     - 2,923, 2,923, 2,923 and 2,921
+     - release-5, ``make scan-shift``, not the current database
+   * - 20 (inverting)
+     - ``reg_clk``
+     - 71
+     - release-5, ``make scan-shift``, not the current database
+
 Hold ``test_mode`` high in scan shift. It opens the clamps for the tile
 chains and keeps ``pwr_off_req`` low. The scan shift passes through all 21
-chains on top-eco-6's final netlists. In release-2's netlists, which the
+chains on release-6's final netlists. In release-2's netlists, which the
 hand-off views hold, the clamps of lanes 0 to 6 do not open this way
 (section "Known limits").
 
@@ -511,23 +554,19 @@ It is the workload of every power and drop figure below.
    * - Figure
      - Value
      - Run
-   * - the whole block at SS, every tile and SRAM included
-     - 184.3 mW
-     - release-2, not the current database
-   * - the whole block, as the sign-off reports it
-     - 185.1 mW
-     - top-eco-6, sign-off
-   * - one tile at SS
+   * - the whole block at SS in ``func``, every tile and SRAM included
+     - 184.7 mW
+     - release-6, top sign-off
+   * - one tile at SS in ``func``
      - 13.40 mW
-     - release-3
+     - release-6, tile sign-off
    * - SRAMs, estimate for drop analysis
      - 3 mW a regfile (16), 4 mW the header data SRAM, 1 mW the tag SRAM
      - *Bugleweed-FBC specification*, section "Power domains and supply"
 
-Release-2's figure counts each tile with the power of its own sign-off run and
-each SRAM with its estimate, so it is an estimate too. The ``power`` check
-passes on top-eco-6 (4 of 4 items). Its record gives the sign-off's total
-but not its corner or how the tiles are counted in it.
+The top's sign-off counts each tile with the power of the tile's own
+sign-off run and each SRAM with its estimate, so the block's figure is an
+estimate too.
 
 The static drop limit is 3% at 1.25 times peak-load power, which is 2.4% at
 peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
@@ -542,17 +581,17 @@ peak-load power, shared as 0.6% inside the tile and 1.8% in the top.
    * - tile, VDD and VSS
      - 0.34% and 0.26%
      - 0.6%
-     - release-3
+     - release-6, tile sign-off
    * - top, VDD, VDD_SW and VSS
-     - 1.30%, 1.71% and 1.74%
+     - 1.31%, 1.71% and 1.74%
      - 1.8%
-     - top-eco-6, sign-off
+     - release-6, top sign-off
    * - both levels added, VDD_SW and VSS
      - 2.05% and 2.00%
      - 2.4%
-     - top-eco-6's top with release-3's tile
+     - release-6, the sum of the two rows above
 
-The ``ir`` check passes on every rail of top-eco-6 (3 of 3 items).
+The top's drop rests on the SRAM estimates and is an estimate as well.
 
 Power handshake
 ---------------
@@ -572,10 +611,11 @@ The cycle counts below are those of the *Bugleweed-FBC interface*, section
 itself, so every ``quadL_ready`` falls at most four cycles after the drain
 condition holds, and a cancelled drain holds every ready low for four cycles.
 The top bench's ``sleep`` and ``drain_lanes_last`` runs check both counts.
-They pass on the RTL, and on the synthesized and final netlists of top-eco-6
-in the sign-off gate-level simulation (20 of 20 items). No run record gives
+They pass on the RTL, and on the synthesized and final netlists of release-6
+in the sign-off gate-level simulation (24 of 24 items). No run record gives
 the counts at the top's ports with routed delays. The four-state power
-simulation passes its six runs on the RTL and on top-eco-6's final netlists.
+simulation passes its six runs on the RTL in CI, and it last passed on the
+final netlists in top-eco-6, which is not the current database.
 
 Power-down
 ~~~~~~~~~~
@@ -711,42 +751,26 @@ SS, TT and FF. No slow or fast RC corner exists to hand over. The ``sleep``
 mode of the top is its own file read ahead of the functional one
 (``fbc_top_sleep.sdc`` then ``fbc_top_func.sdc``).
 
-The views were last written in release-2, from that run's tile and top. The
-tile has since been rebuilt in release-3, and the top's reference database is
-now top-eco-6, which holds release-3's tile. No ``make handoff`` has run on
-either, so the views that you receive are still release-2's. The final
-databases of top-eco-6 lie in a copy of top-route-11's build folder, in which
-``make`` ran its ECO, final and GDS stages. The functional constraints have
-also changed since release-2, so that the multicycle to the scan outputs
-covers ``scan_out[20:16]`` alone (commit ``43d8a37``), and a new ``make
-handoff`` copies them as committed.
+The views were last written in release-2, from that run's tile and top. Both
+levels have been built again since, and no ``make handoff`` has run on
+release-6, so the views that you receive are still release-2's. The
+functional constraints have also changed since release-2, so that the
+multicycle to the scan outputs covers ``scan_out[20:16]`` alone (commit
+``43d8a37``), and a new ``make handoff`` copies them as committed.
 
 Known limits
 ------------
 
-* The top is not signed off (section "Status"). Its timing views are written
-  from release-2, a database with negative setup and hold slack, and no view
-  has been written from top-eco-6.
-* The ECO stage of commit ``1e4b713`` does not complete on top-route-11.
-  After its flavour swaps its sizing repair stops on a segmentation fault in
-  OpenROAD's global router callback, as in top-eco-4. The top's sign-off
-  figures that name top-route-11 are therefore those of the routed database
-  without an ECO. The ECO stage of commit ``0f0b678`` completes on the same
-  database (run top-eco-6, the reference database), and so does the stage
-  with the clock corrections (run top-eco-7).
-* The clock corrections of the ECO stage are not in the reference database.
-  Their routed changes in top-eco-7 fail the sign-off's ``slack`` and
-  ``electrical`` checks. Setup at SS misses by up to 47.8 ps on 7 of 26,380
-  endpoints (``quad5_data[27]`` to its quad pin register), output setup misses
-  by 35.7 ps (``body4_addr[18]``), and hold misses by 0.7 ps at TT and 7.7 ps
-  at FF. Nine pins are over the slew limit of 0.32 ns at SS, with up to 0.537
-  ns on the scan connections between lane 5's quad pin registers, because the
-  stage's hold repair placed its new delay cells beside their loads, far from
-  the driving flop. Lane 5's quad inputs had met their budget only while their
-  registers were clocked late. Flat timing fails on the top's own paths (setup
-  -65.7 ps at SS on 58 endpoints, hold -7.7 ps at FF), and the ``levels``
-  check fails because that run's scratch folder held no run of the tile's own
-  sign-off (record top-eco-7).
+* The top is not yet signed off (section "Status"), and no result of
+  ``signoff run --release`` on it is given in these notes. Its timing views
+  are written from release-2, a database with negative setup and hold slack,
+  and no view has been written from release-6.
+* The hand-off netlists of release-2 predate both register-port changes of
+  the *Bugleweed-FBC specification*, section "RTL freeze". In them a core
+  reset during a register access can clear the read data before it reaches
+  ``reg_rdata``, or make the core perform the access a second time.
+  Release-6 holds both changes, and its register port behaves as the
+  specification's section "Register port and its crossing" states.
 * In the top's views of release-2 the longest tree from ``clk_core`` is
   shorter than the shortest at every corner (340.5 against 458.5 ps at SS),
   which no tree can give. The cause has not been traced. Take the arrival at
@@ -764,7 +788,7 @@ Known limits
   and RTL checks fail, and the scan shift gives wrong bits on chains 0 to 13.
   Do not use release-2's netlists, which are the hand-off netlists, for
   test-mode work such as pattern generation or scan simulation. The flow is
-  fixed (commit ``2967a55``). On top-eco-6 the RTL and equivalence checks
+  fixed (commit ``2967a55``). On release-6 the RTL and equivalence checks
   pass in the sign-off, and the scan shift passes through all 21 chains.
 * A source that interleaves pairs of tiles quad by quad does not hold 32
   pixels per clock, because a slot is released only after its sixteenth
@@ -789,17 +813,9 @@ Known limits
   place in the repository. Point it at the hand-off copy. No tool in this flow
   reads the UPF. The four-state power simulation checks the behaviour that it
   describes.
-* Release-3 ran ``make signoff`` from a clean checkout of commit
-  ``8a4ed48``. The tile ended SIGNOFF PASS, and ``signoff run --release``
-  passed on it. The top had reached its ECO stage's detailed routing when the
-  run was recorded, and at that pace the whole run needs eight hours or more,
-  so the top's sign-off and the own checks did not run in release-3.
-  Release-2, the last clean-checkout run whose top reached its sign-off,
-  took 3 hours 6 minutes. ``signoff run --release`` has not run on the top,
-  since the top is not signed off.
-* The flow is not repeatable across machines. Release-3's tile differs from
-  release-2's with the same inputs (setup +9.2 against +16.3 ps at SS, 67 um
-  of wire), so release-2's tile views in the hand-off do not describe
-  release-3's tile exactly.
+* The flow is not repeatable across machines. Release-6 keeps release-5's
+  tile, which differs from release-4's with the same inputs (setup +17.3
+  against +7.5 ps at SS, 67 um of wire), so release-2's tile views in the
+  hand-off do not describe the current tile exactly.
 * The top's views have not been compared with the flat timing, and the
   project's own timing checks run at SS and FF only.

@@ -709,3 +709,13 @@ ideal clocks.
      - 0
      - 119,154
      - release-5
+   * - release-6
+     - both
+     - ``make signoff`` of ``219d86b`` (register port without a core reset on its core side) brought to ``36e8821``, the tile's build folder taken over from release-5; tile SIGNOFF PASS and release PASS as in release-5; top ECO in two passes with routing in rounds; top sign-off: setup +10.7 ps at SS, hold +3.2 ps at FF, port registers 35.2 ps at SS, clock slew 47.9 ps; 28 checks pass and ``slack`` fails only on its stale pending row, which is removed
+     - +10.7 (top, sign-off)
+     - 0
+     - +3.2 (top, FF, sign-off)
+     - 0
+     - 0
+     - 119,154
+     - release-6
