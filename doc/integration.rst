@@ -27,10 +27,9 @@ not completed on release-6 when these notes were written. Their rows name the
 older run that last measured them and say that it is not the current
 database.
 
-``make handoff`` last ran in release-2 and wrote the views from that run's
-tile and top. Both levels have been built again since, so the views that you
-receive do not match release-6. A figure taken from the views themselves is
-marked ``make handoff`` and belongs to release-2.
+``make handoff`` ran in release-6 and wrote the views of both levels from its
+databases. The figures below that are marked ``make handoff`` were read from
+release-2's views and have not been read again from release-6's.
 
 Status
 ------
@@ -39,7 +38,7 @@ The tile is signed off. On release-6 it ends SIGNOFF PASS in the ``func``,
 ``sleep`` and ``shift`` modes (27 checks), and ``signoff run --release``
 passes on it (28 checks).
 
-The top is not yet signed off. Its ECO stage repairs the routed and extracted
+The top is signed off on release-6. Its ECO stage repairs the routed and extracted
 database with flavour swaps, sizing, clock corrections and hold repair, and
 routes only the nets that it has changed, with every other wire held and
 checked unchanged. On release-6 every timing item of the top's sign-off
@@ -47,9 +46,9 @@ passes in every mode and corner. The sign-off still ends SIGNOFF FAIL with 28
 checks passed, because the ``slack`` check also judges a pending row written
 for release-5's setup miss, under which nothing fails any more ("nothing
 fails under the pending row fbc_top:slack: remove the row"). That row has
-since been removed (commit ``36e8821``). A ``signoff run --release`` of the
-top was started after the removal and had not ended when these notes were
-written, so no result of it is given here.
+since been removed (commit ``36e8821``), and ``signoff run --release`` then
+ended SIGNOFF PASS on the same databases with 30 checks. Both levels are
+signed off on release-6.
 
 Among the checks that pass are ``electrical``, ``equiv``, ``rtl``,
 ``gatesim`` (24 items, every bench run on the synthesized and the final
@@ -121,9 +120,9 @@ mutants.
      - release-6, top sign-off
 
 The project's own checks run one after another beside the top's sign-off.
-On release-6 the scan shift had passed and flat timing was still running when
-these notes were written, and the checks after it had not started. Those
-checks keep the results of older databases:
+On release-6 the scan shift, the channel check and the UPF check pass, and
+flat timing and the clock check across both levels fail. The hand-off and
+the four-state power simulations pass as well:
 
 .. list-table::
    :header-rows: 1
@@ -136,33 +135,38 @@ checks keep the results of older databases:
        ``pwr_off_req`` low throughout
      - release-6
    * - flat timing of the top with its tiles (``make flat-timing``)
-     - PASS in every mode at SS and FF (table below)
-     - top-eco-6 with release-3's tile, not the current database
+     - FAIL in ``func`` and ``sleep``: setup into the tiles -42.3 ps at SS
+       on 18 endpoints, from lane 1's ``tile_rst_n`` into its tile. The top's
+       own paths +4.2 ps, out of the tiles +102.5 ps, inside them +17.3 ps,
+       hold +3.2 ps at FF. ``shift`` passes
+     - release-6
    * - port registers of both levels together against their mean, SS and
        FF (``make clock-skew``), limit 44.4 ps
-     - FAIL, 80.0 and 50.4 ps
-     - top-eco-6, not the current database
-   * - the same, with clock corrections in the ECO stage
-     - FAIL, 56.2 and 49.1 ps
-     - top-eco-7, not the current database
+     - FAIL, 54.2 and 27.6 ps
+     - release-6
    * - channels between the tiles (``make fbc_top-channels``)
-     - PASS
-     - release-2, not the current database
+     - PASS, 6 channels of 10.908 um, no cell but taps, fillers and decaps
+     - release-6
    * - power intent on the final databases (``make upf-check``)
-     - PASS, 894,251 checks, all 1,648 tile outputs reaching the top
+     - PASS, 896,956 checks, all 1,648 tile outputs reaching the top
        through their clamps alone, each lane's clamps on their own enable
        flop
-     - top-route-11 before any ECO, not the current database
+     - release-6
    * - four-state power simulation on the final netlists (``make
        power-sim-netlist``)
      - PASS, 6 runs
-     - top-eco-6 with release-3's tile, not the current database
+     - release-6
    * - hand-off views (``make handoff``)
      - written
-     - release-2, not the current database
+     - release-6
 
-Flat timing was last completed on top-eco-6's final netlists with release-3's
-tile. Its worst slack in ``func`` by class of path:
+On release-6, flat timing's reset net into lane 1's tile reaches the tile's
+first cell inside it (``hold7331``) over 186.3 ps of wire with a 559.9 ps
+edge. The top's sign-off sees the tile's pin through its views, and the
+tile's sign-off sees the input from its own driving cell, so neither sees
+that edge. Expect the tile resets to need a stronger or nearer driver. The
+last run in which flat timing passed is top-eco-6, with release-3's tile.
+Its worst slack in ``func`` by class of path:
 
 .. list-table::
    :header-rows: 1
@@ -751,26 +755,14 @@ SS, TT and FF. No slow or fast RC corner exists to hand over. The ``sleep``
 mode of the top is its own file read ahead of the functional one
 (``fbc_top_sleep.sdc`` then ``fbc_top_func.sdc``).
 
-The views were last written in release-2, from that run's tile and top. Both
-levels have been built again since, and no ``make handoff`` has run on
-release-6, so the views that you receive are still release-2's. The
-functional constraints have also changed since release-2, so that the
-multicycle to the scan outputs covers ``scan_out[20:16]`` alone (commit
-``43d8a37``), and a new ``make handoff`` copies them as committed.
+The views were written by ``make handoff`` in release-6, from that run's
+tile and top, with the constraints as committed.
 
 Known limits
 ------------
 
-* The top is not yet signed off (section "Status"), and no result of
-  ``signoff run --release`` on it is given in these notes. Its timing views
-  are written from release-2, a database with negative setup and hold slack,
-  and no view has been written from release-6.
-* The hand-off netlists of release-2 predate both register-port changes of
-  the *Bugleweed-FBC specification*, section "RTL freeze". In them a core
-  reset during a register access can clear the read data before it reaches
-  ``reg_rdata``, or make the core perform the access a second time.
-  Release-6 holds both changes, and its register port behaves as the
-  specification's section "Register port and its crossing" states.
+* The top's flat timing and the clock check across both levels fail on
+  release-6 (section "Status").
 * In the top's views of release-2 the longest tree from ``clk_core`` is
   shorter than the shortest at every corner (340.5 against 458.5 ps at SS),
   which no tree can give. The cause has not been traced. Take the arrival at
@@ -786,8 +778,7 @@ Known limits
   test mode the clamps of lanes 0 to 6 follow their enable flops instead of
   opening. Functional behaviour is as in the RTL, but the top's equivalence
   and RTL checks fail, and the scan shift gives wrong bits on chains 0 to 13.
-  Do not use release-2's netlists, which are the hand-off netlists, for
-  test-mode work such as pattern generation or scan simulation. The flow is
+  Do not use release-2's netlists for test-mode work such as pattern generation or scan simulation. The flow is
   fixed (commit ``2967a55``). On release-6 the RTL and equivalence checks
   pass in the sign-off, and the scan shift passes through all 21 chains.
 * A source that interleaves pairs of tiles quad by quad does not hold 32

@@ -204,11 +204,40 @@ path that release-5 missed passes. LVS, DRC, ``electrical``, ``equiv``,
 ``clocks``, ``ir``, ``power``, ``rtl``, ``mutants`` and ``levels`` pass.
 
 After commit ``36e8821``, ``signoff run signoff/fbc_top.toml --release -j 8``
-was started on the same databases. Its result is given in the README.
+ran on the same databases (48 min beside the own checks):
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------
 
 ``make signoff`` runs the own checks one after another beside the top's
-sign-off. ``scan-shift`` passed (32.7 min, 21 chains). The README gives the
-state of the rest when this record was written.
+sign-off. ``scan-shift`` passed (32.7 min, 21 chains), ``fbc_top-channels`` passed
+(6 channels of 10.908 um) and ``upf-check`` passed (896,956 checks).
+
+``flat-timing`` failed in ``func`` and ``sleep``:
+
+.. code-block:: text
+
+   flat_timing: FAIL: func SS: setup slack -42.3 ps, 18 endpoints, TNS -379.9 ps
+       mode    corner  setup into tile  setup out of tile  setup in tile  setup top  hold into tile
+       func        SS            -42.3              102.5           17.3        4.2            48.3
+       func        FF                -                  -              -          -            10.9
+
+The ten reported endpoints are in lane 1's tile, from
+``g_lane[1].u_lane.tile_rst_n``. Its net, driven by ``place5525``
+(BUFx12f), reaches the tile's first cell inside it (``hold7331``) over
+186.3 ps of wire, with a 559.9 ps edge there. The top's sign-off sees the
+tile pin through the tile's views, and the tile's sign-off sees its input
+from its own driving cell, so neither sees that edge. Not traced further.
+
+``clock-skew`` failed at SS: the port registers of both levels lie within
+54.2 ps of their mean (``g_lane[7].u_lane.tile_rst_n`` the farthest)
+against 44.4 ps, and 27.6 ps at FF. The tiles' port registers sit 4.9 ps
+before the top's boundary registers on average at SS. ``handoff`` wrote
+the views of both levels, and ``power-sim`` and ``power-sim-netlist``
+passed their six runs each. ``make signoff`` ended with 10 steps passed and
+3 failed: the top's sign-off (its stale pending row, before ``--release``
+passed), flat timing and the clock check.

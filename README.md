@@ -12,51 +12,40 @@ lines. The block sustains 32 pixels per clock when every lane sends its tiles
 one after another or interleaves them by subblock, and falls to about 17.6 in
 the worst order measured (see the table below).
 
-![The routed top, run release-5](runs/release-5-top-layout.png)
+![The routed top, run release-6](runs/release-6-top-layout.png)
 
-The routed top of run release-5: eight tiles in a north and a south row
+The routed top of run release-6: eight tiles in a north and a south row
 around the spine, with the staging regfiles in the spine and the header
 cache in the east block.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `69e24fb`
-and changed three times since, each for a report or a failing test
-(specification, section "RTL freeze"). The last change (commit `0693bf0`)
-takes the reset off the register port's held read data, so that a read
-whose acknowledge is crossing when `rst_core_n` falls returns the value
-read; the top bench's `regreset` run fails without it.
+Both levels end SIGNOFF PASS on release-6. The RTL was frozen at commit `69e24fb` and changed four times since, each
+for a report or a failing test (specification, section "RTL freeze"). The
+last change (commit `219d86b`) takes the core reset off the register port's
+request synchronizer and acknowledge on the core side, so that an access
+that the core performed before a core reset is not performed again after
+it. The top bench's `regrace` run fails without it, and `make
+fbc_top-crossing` runs it in CI with the bench's checks inside the crossing.
 
-The reference for both levels is release-5, a clean-checkout `make
-signoff` of commits `b627e21` to `657a18d` (record `runs/release-5.rst`,
-layout `runs/release-5-top-layout.png`). The tile ends SIGNOFF PASS in
+The reference for both levels is release-6, a `make signoff` of commits
+`219d86b` to `36e8821` with the tile's build folder taken over from
+release-5, whose tile inputs are the same (record `runs/release-6.rst`,
+layout `runs/release-6-top-layout.png`). The tile ends SIGNOFF PASS in
 `func`, `sleep` and `shift` (27 checks), and `signoff run
-signoff/fbc_tile.toml --release` passes on it (28 checks), as on release-3
-and release-4. The top was laid out again with the new RTL: routed with
-no router violation, then repaired by the ECO stage in two passes on its
-routed and extracted database, whose routed result met every margin
-(setup +2.5 ps at SS, hold +5.6 ps at FF on the stage's timing, port
-registers from 36.0 ps before to 27.9 ps after their mean at SS). The
-first sign-off of that top found one short in LVS, which commit `657a18d`
-removed by routing again the held nets over the M2 pins of the cells that
-the ECO changed. The top's sign-off on the result ends SIGNOFF FAIL with
-27 checks passed: every clock item passes (port registers within 30.1 ps
-of their mean at SS against 44.4 ps, clock slew 43.5 ps at TT), LVS, DRC,
-`electrical`, `equiv`, `gatesim` and `ir` pass, and setup misses at SS in
-`func` by 0.7 ps on three endpoints (`hdr_ready` through a hold cell into
-the header cache), where the ECO stage's own timing read +2.5 ps. `clocks`
-failed only on its pending row, which is now removed. Scan shift passes
-on release-5; flat timing, clock skew across both levels, the channels,
-UPF check, hand-off and both four-state simulations had not run on it when
-its session ended.
-
-Earlier top databases, each with its record: top-eco-6 (commit `0f0b678`,
-the best top before release-5, whose sign-off passed `slack` and
-`electrical` with `clocks` open), top-eco-7 (clock corrections in the
-ECO), top-route-12 (trunk repeaters, routing crash in the ECO) and
-release-4 (commit `9e31f92`, the ECO routing not finished). Their
-figures stay in the table where no release-5 figure replaces them, and
-each row names its run.
+signoff/fbc_tile.toml --release` passes on it (28 checks). The top was laid
+out again from synthesis, routed with no router violation, and repaired by
+the ECO stage in two passes on its routed and extracted database. Its
+sign-off passes every timing, clock, electrical, DRC, LVS, equivalence,
+gate-level and drop item (28 checks): setup +10.7 ps at SS, hold +3.2 ps at
+FF, port registers within 35.2 ps of their mean at SS against 44.4 ps, clock
+slew 47.9 ps at TT. It ended SIGNOFF FAIL only because the pending row for
+release-5's setup miss was no longer needed; commit `36e8821` removes the
+row. `signoff run signoff/fbc_top.toml --release` then ended SIGNOFF
+PASS on the same databases (30 checks), so both levels are signed off. Two
+of the project's own checks still fail on release-6, flat timing and the
+clocks across both levels (see "Open" below). Rows of the table below that release-6 did not
+measure name the older run that did, each with its record in `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,33 +53,33 @@ each row names its run.
 | Hold after extraction, tile, FF | 0 | +8.3 ps | release-5 |
 | Slew, tile, every mode and corner | 0.32 ns | 0.265 ns worst, 0 pins over | release-3 |
 | Port registers, tile, against their mean at SS | 44 ps | 13.9 ps | release-5 |
-| Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | -0.7 ps in `func` on 3 endpoints (+1.1 ps in `sleep`) / +4.3 ps, a miss; top-eco-6: +6.7 / +4.3 ps | release-5 (sign-off) |
-| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | PASS in every mode: top's paths +0.7 / +4.3 ps; into the tiles +32.3 / +2.3 ps; out of them +64.5 / +5.9 ps; inside them +9.2 / +7.2 ps | top-eco-6 (`scripts/flat_timing.sh`) |
+| Core clock, setup after extraction, top, SS / hold at FF | 0.888 ns, WNS 0 | +10.7 ps in `func`, +5.7 ps in `sleep` / +3.2 ps | release-6 (sign-off) |
+| Flat timing, top with tiles, setup at SS / hold at FF | WNS 0 | FAIL in `func` and `sleep`: into the tiles -42.3 ps on 18 endpoints (lane 1's tile reset) / +10.9 ps, a miss; top's paths +4.2 / +3.2 ps; out of the tiles +102.5 / +18.2 ps; inside them +17.3 / +8.5 ps; `shift` passes | release-6 (`scripts/flat_timing.sh`) |
 | Throughput, top | 32 pixels per clock | 32.000 on the workload, 17.562 in the worst order measured (pairs of tiles interleaved quad by quad at random), a miss | `fbc_top_tb +test=workload`, and that run changed to the order (specification, section "Source orders") |
 | Throughput, one tile | 4 pixels per clock | 4.000 | `fbc_tile_tb +test=workload` |
 | Subblock transit, body ready high | 16 cycles | 15 (workload), 16 (worst run) | every `fbc_tile_tb` run |
 | Credit from the tile | 12 cycles | 12 | every `fbc_tile_tb` run |
 | SLVT share, tile and top | 35% of cells | 13.5%, 4.6% | tile-place-3, top-cts-6 |
 | Tile utilization on a 2:1 outline | 56% | 56.3%, 137.70 x 68.85 um | tile-place-1 |
-| Channels between tiles | 12 um, plain | 10.908 um, no cells | release-2 (`make fbc_top-channels`) |
+| Channels between tiles | 12 um, plain | 10.908 um, no cell but taps, fillers and decaps | release-6 (`make fbc_top-channels`) |
 | Tile size, `ENTRIES` 4 to 7 | about 23,000 cells | 31,260 cells at `ENTRIES` = 4 | release-2 |
 | Top size | about 17,000 cells | 42,002 cells | release-2 |
-| Top power at SS, peak load | | 184.7 mW | release-5 |
+| Top power at SS, peak load | | 184.7 mW | release-6 |
 | Static IR drop, tile, VDD and VSS | 0.6% | 0.34%, 0.26% | release-3 (release-4: 0.34% worst) |
-| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.30%, 1.71%, 1.74% | release-5 |
+| Static IR drop, top, VDD / VDD_SW / VSS | 1.8% | 1.31%, 1.71%, 1.74% | release-6 |
 | Static IR drop, both levels added, VDD_SW / VSS | 2.4% | 2.05%, 2.00% | top-eco-6 with release-3's tile |
-| DRC and LVS, tile and top | clean | clean | release-2 |
+| DRC and LVS, tile and top | clean | clean | release-5 (tile), release-6 (top) |
 | Tile power at SS, workload | | 13.40 mW | release-5 |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-2 (top) |
-| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-2 (top) |
-| Port registers, top, against their mean at SS / TT / FF | 44 ps | 30.1 / 28.1 / 26.6 ps, 0 of 4,549 over | release-5 (sign-off) |
-| Clock slew, top, TT | 60 ps | 43.5 ps, 0 pins over | release-5 (sign-off) |
-| Port registers of both levels together, SS / FF | 44 ps | 80.0 / 50.4 ps (top-eco-6); 56.2 / 49.1 ps (top-eco-7) | `scripts/clock_skew.sh` |
-| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-5, release-4 and release-3, and `--release` PASS on each); top not signed off: on release-5 27 checks pass, `clocks`, `electrical`, DRC, LVS and `levels` among them, and `slack` fails by 0.7 ps at SS in `func` | release-5 |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 99.4%, 99.1% | CI on commit `527a5d0` (tile), release-6 (top) |
+| Mutants caught, all and control | 85% and 70% | tile 27 of 30 and 20 of 20, top 28 of 30 and 20 of 20; the five survivors are argued equivalent (specification, section "Surviving mutants") | CI on commit `527a5d0` (tile), release-6 (top) |
+| Port registers, top, against their mean at SS / TT / FF | 44 ps | 35.2 / 27.2 / 28.6 ps, 0 of 4,550 over | release-6 (sign-off) |
+| Clock slew, top, TT | 60 ps | 47.9 ps, 0 pins over | release-6 (sign-off) |
+| Port registers of both levels together, SS / FF | 44 ps | 54.2 / 27.6 ps, a miss at SS | release-6 (`scripts/clock_skew.sh`) |
+| Sign-off in func, sleep and shift | SIGNOFF PASS | tile PASS (release-6, release-5, release-4 and release-3, and `--release` PASS on each); top: 28 checks pass on release-6, and `slack` failed only on its stale pending row, since removed; `signoff run --release` PASS on release-6 (30 checks) | release-6 |
 | Outline, tile / top | 9,500 / 120,000 um2 | 9,480.6 / 119,154 um2 | release-2 |
-| Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 894,251 checks | top-route-11 (no ECO) |
-| Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | top-eco-6 |
-| Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | release-5 |
+| Power intent on the final databases (`make upf-check`) | every tile output clamped, every cell on its rail | PASS, 896,956 checks | release-6 |
+| Four-state power simulation on the final netlists (`make power-sim-netlist`) | no top output unknown | PASS, 6 runs | release-6 |
+| Scan shift through every chain (`scripts/scan_shift.sh`) | every chain | PASS, 21 chains, Verilator and four-state Icarus | release-6 |
 
 Both sizes are above the requirements' estimates, and neither level is padded
 or cut to meet them. The reasons are in the record tile-synth-1 and in the
@@ -113,7 +102,7 @@ Closed so far:
   (`flow/tile/pin_order.txt`, `flow/top/south_pin_order.txt`, written out
   and compared by `scripts/pin_orders.py`) and the UPF (`upf/`)
 * the power intent held to the final databases by `scripts/check_upf.py`
-  (`make upf-check`), which passes on top-route-11's final databases: every tile output reaches
+  (`make upf-check`), which passes on release-6's final databases: every tile output reaches
   the top through its clamp alone, each lane's clamps on their own enable
   flop. No sign-off tool reads the UPF: the `signoff` command does not take
   it, and OpenROAD's `read_upf` does not know its supply commands, so this
@@ -142,7 +131,11 @@ Closed so far:
   SPEF, SDC of each mode, UPF, bump map and both pin orders of both levels
 * `make signoff` from a clean checkout rebuilds both levels and runs every
   check (release-2: tile SIGNOFF PASS, top SIGNOFF FAIL)
-* the top's ECO stage on its routed database, as run in release-5: spread
+* the top's ECO stage on its routed database, as run in release-6: routing
+  in rounds, each in its own OpenROAD session, where the router leaves a
+  violation; a clock leaf split at most once; setup sizing under the
+  stage's 10 ps margin, and a second pass where the first leaves setup
+  under 5 ps; spread
   hold cells, a second pass on its own routed and extracted result, cells
   without a pin-access class moved to a site with one or named (release-5:
   none left, so the router never computes its own pin access, which had
@@ -151,25 +144,24 @@ Closed so far:
 
 Open:
 
-* setup at SS in `func` on the top (release-5): -0.7 ps on three
-  endpoints, `hdr_ready` through a 113.4 ps hold cell on the input's shared
-  net into `u_hdr_cache.queue_select`; the ECO stage read +2.5 ps there and
-  sizes only endpoints under 0 ps on its own timing, so it left the path
-* the clocks across both levels (`scripts/clock_skew.sh`) and flat timing
-  have not run on release-5; on top-eco-6 the port registers of both
-  levels spread 80.0 ps at SS, and release-5's tile clock pins still
-  trail west to east by about 24 ps on the global routes
+* flat timing of release-6 (both netlists, every tile in place) misses
+  setup into the tiles by 42.3 ps at SS on 18 endpoints, which the
+  sign-off with the tile views passes: the ten reported run from lane 1's
+  `tile_rst_n` register, whose net reaches the first cell inside the tile
+  over 186.3 ps of wire with a 559.9 ps edge, an edge that neither level's
+  sign-off sees. Not traced further
+* the clocks across both levels (`scripts/clock_skew.sh`): on release-6 the
+  port registers of both levels lie within 54.2 ps of their mean at SS
+  against 44.4 ps (27.6 ps at FF), and the tile clock pins still trail west
+  to east on the top's global routes
 * input port paths lose about 70 ps to the 5% derates at the top's 700 ps
   insertion delay (top-route-12: `hdr_ready` -151.9 ps before the ECO,
   through a hold cell on the input's shared net); the ECO's swaps and
   sizing closed them on top-eco-6, and on top-route-12 ahead of its routing
-* a release: `signoff run --release` passes on the tile (release-3,
-  release-4, release-5) and has not run on the top, which is not signed off
-* a clean-checkout `make signoff` that completes within one session: on
-  release-5's machine the tile and the top reached their sign-off in about
-  three and a half hours of stages (with two restarts for ECO fixes), but
-  the own checks run one after another and did not finish; at release-3's
-  pace the whole needs eight hours or more
+* a `make signoff` that completes within one session: on release-6's
+  machine the top reached its sign-off in about three and a half hours,
+  with restarts for three ECO fixes, and the own checks run one after
+  another after it
 * the flow is not repeatable across machines: with identical inputs the
   tile of release-3 differs from release-2's (setup +9.2 against +16.3 ps)
   and release-5's from release-4's (+17.3 against +7.5 ps, 67 um more wire)
