@@ -4,7 +4,7 @@ Bugleweed-FBC design review
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings DR-1 to DR-12 come from the first review and R2-1 to R2-5 from a
-second review of the plan. R3-1 to R3-13 were found later by the project's own
+second review of the plan. R3-1 to R3-14 were found later by the project's own
 simulations and checks and by the runs of the flow. Every fix in the RTL is
 part of the specification, and every fix in the flow is part of its stages.
 Results are those of the latest run that covers each row. For both levels
@@ -452,3 +452,22 @@ run and says that it is not the current database.
        with the checks inside ``fbc_reg_cdc`` (each access performed once
        and never in reset). The ``regreset`` run covers the earlier change
        to the held read data.
+   * - R3-14
+     - Found by reasoning over R3-13's fix. At power-up the core side of
+       the register crossing has no reset, so until the register-domain
+       reset has cleared the request and two core edges have passed, it can
+       see a request with no acknowledge of its own. A ``rst_core_n``
+       released before that performs whatever access the register side's
+       holding registers happen to contain, a write to any register
+       included. A simulation of the crossing alone from random start
+       states, not kept in the repository, performed such an access in 14
+       of 60 start states with a core reset of 4 core cycles released
+       first, and in none of 60 with both resets released together.
+     - major
+     - No change to the RTL. The specification (section "Resets"), the
+       interface (section "Resets") and the integration notes require
+       both resets low at power-up and ``rst_core_n`` released no earlier
+       than ``rst_reg_n``.
+     - No test. The top bench releases ``rst_reg_n`` first and the
+       four-state power simulation releases both together, as the rule
+       allows, and no run releases ``rst_core_n`` first.

@@ -457,8 +457,13 @@ The budgets at the top's ports are these. Every input is driven by
 
 In ``shift`` the stream, register and scan ports have 4 ns against the 10 ns
 shift clocks, and the resets and power inputs keep their bound of 0.888 ns.
-Hold each reset low for at least four cycles of its own clock. What each reset
-does alone is given in the *Bugleweed-FBC interface*, section "Resets".
+Hold each reset low for at least four cycles of its own clock. At power-up,
+hold both resets low and release ``rst_core_n`` no earlier than ``rst_reg_n``:
+the core side of the register crossing has no reset and is defined only once
+the register-domain reset has cleared the request, so a core reset that ends
+first can perform an access that the register port never received, a write to
+``SETTLE`` or ``CONTROL.flush`` for example. What each reset does alone is
+given in the *Bugleweed-FBC interface*, section "Resets".
 
 The block has 21 scan chains. Chain ``2t + c`` is chain c of tile t, chains 16
 to 19 are the top's on ``core_clk`` and chain 20 is the top's on ``reg_clk``,
@@ -618,8 +623,9 @@ The top bench's ``sleep`` and ``drain_lanes_last`` runs check both counts.
 They pass on the RTL, and on the synthesized and final netlists of release-6
 in the sign-off gate-level simulation (24 of 24 items). No run record gives
 the counts at the top's ports with routed delays. The four-state power
-simulation passes its six runs on the RTL in CI, and it last passed on the
-final netlists in top-eco-6, which is not the current database.
+simulation (``scripts/power_sim.sh``, six runs of the handshake and the
+resets) runs on the RTL in CI and on the final netlists by ``make
+power-sim-netlist``; section "Status" gives its result.
 
 Power-down
 ~~~~~~~~~~

@@ -416,7 +416,9 @@ Resets
        again. The registers, the sequencer and ``pwr_sleep_ack`` and
        ``pwr_off_req`` keep their values, so the rail never moves.
    * - both
-     - as ``rst_core_n``
+     - as ``rst_core_n``. At power-up, hold both low and release
+       ``rst_core_n`` no earlier than ``rst_reg_n``. A core reset that ends
+       first can perform an access that the register port never received.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -597,8 +597,14 @@ the logic uses the synchronized reset synchronously. The kit's scan flops have
 no asynchronous reset, so the synchronized reset is asserted at the second
 clock edge after the port falls and released at the second edge after the port
 rises, while the clock runs. Hold a reset for at least four cycles of its
-clock. What each reset does alone is given in the interface, section "Resets".
-Inside the block this means the following.
+clock. At power-up, hold both resets low and release ``rst_core_n`` no earlier
+than ``rst_reg_n``. The core side of the register crossing has no reset, so it
+is defined only once the register-domain reset has cleared the request and two
+core clock edges have carried that through the request synchronizer. A core
+reset that ends before then can perform whatever access the register side's
+holding registers happen to contain, a write to any register included. What
+each reset does alone is given in the interface, section "Resets". Inside the
+block this means the following.
 
 A core reset alone empties the lanes, the slots and the header cache and sets
 the registers to their reset values. The sequencer goes to ``RESTART`` with
