@@ -160,11 +160,20 @@ the four-state power simulations pass as well:
      - written
      - release-6
 
-On release-6, flat timing's reset net into lane 1's tile reaches the tile's
+On release-6, flat timing's reset net into lane 1's tile runs 328 um from
+its last buffer (``place5525``) to the tile's pin and reaches the tile's
 first cell inside it (``hold7331``) over 186.3 ps of wire with a 559.9 ps
-edge. The top's sign-off sees the tile's pin through its views, and the
-tile's sign-off sees the input from its own driving cell, so neither sees
-that edge. Expect the tile resets to need a stronger or nearer driver. The
+edge. The top's sign-off sees that edge at the pin, but the tile's view
+gives the pin one setup figure (30.8 ps at SS) that does not depend on the
+edge, and the tile's sign-off sees the input from its own driving cell, so
+neither times the slow edge inside the tile. The views carry no transition
+limit on the tile's inputs either, so neither sign-off checks the kit's
+320 ps limit at the cells that they drive. Read with the tile's SS view on
+the top's sign-off parasitics at SS (release-6, a scratch run of OpenSTA
+not kept in the repository), 12 of the 1,352 tile input pins exceed it,
+up to 724.8 ps at tile 0's ``scan_in[0]``: ten scan inputs, lane 1's
+``rst_n`` and lane 0's ``hdr_gnt``. Expect those nets to need a nearer or
+stronger driver, and the views a limit on their inputs. The
 last run in which flat timing passed is top-eco-6, with release-3's tile.
 Its worst slack in ``func`` by class of path:
 

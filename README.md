@@ -147,9 +147,18 @@ Open:
 * flat timing of release-6 (both netlists, every tile in place) misses
   setup into the tiles by 42.3 ps at SS on 18 endpoints, which the
   sign-off with the tile views passes: the ten reported run from lane 1's
-  `tile_rst_n` register, whose net reaches the first cell inside the tile
-  over 186.3 ps of wire with a 559.9 ps edge, an edge that neither level's
-  sign-off sees. Not traced further
+  `tile_rst_n` register, whose net runs 328 um from its last buffer to the
+  tile's pin and reaches the first cell inside the tile over 186.3 ps of
+  wire with a 559.9 ps edge. The top's sign-off sees that edge at the pin,
+  but the tile's view gives the pin one setup figure (30.8 ps at SS) that
+  does not depend on the edge, and no transition limit
+* edges over the kit's 320 ps transition limit reach cells inside the
+  tiles, which neither level's sign-off checks, since the tile's views
+  carry no limit on their inputs: read with the tile's SS view on the
+  top's sign-off parasitics at SS (release-6, a scratch run of OpenSTA not
+  kept in the repository), 12 of the 1,352 tile input pins exceed it, up
+  to 724.8 ps at tile 0's `scan_in[0]` (ten scan inputs, lane 1's `rst_n`
+  and lane 0's `hdr_gnt`)
 * the clocks across both levels (`scripts/clock_skew.sh`): on release-6 the
   port registers of both levels lie within 54.2 ps of their mean at SS
   against 44.4 ps (27.6 ps at FF), and the tile clock pins still trail west
