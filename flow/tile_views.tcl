@@ -2,6 +2,7 @@
 
 source $::env(SETTINGS)
 source flow/kit.tcl
+source flow/view_limits.tcl
 set corner $::env(CORNER)
 set odb $::env(VIEW_ODB)
 set spef $::env(VIEW_SPEF)
@@ -55,88 +56,14 @@ if {$spef ne ""} {
 
 write_timing_model -library_name fbc_tile_$corner -cell_name $design $out/fbc_tile_$corner.lib
 
-# Give each input of the view the transition limit of the cells that it
-# drives inside the tile. write_timing_model writes none, and its arcs are
-# taken without an input edge, so without a limit the top's repair and
-# sign-off let any edge reach those cells (release-6: up to 724.8 ps at SS
-# against their 320 ps). A cell pin's limit is its own max_transition, or
-# its library's default where it has none, and an input takes the lowest
-# limit on its net. A cell found in no library of this corner stops the
-# step.
-set pin_limits {}
-set cell_defaults {}
+# Give each driven input the transition limit of the cells that it drives
+# inside the tile (release-6's top, without it: up to 724.8 ps at SS against
+# their 320 ps)
+set corner_libs {}
 foreach lib $kit_libs {
-  set lib [string map [list _SS_ _${corner}_] $lib]
-  set default ""
-  set cell ""
-  set pin ""
-  foreach line [split [exec zcat -f $lib] "\n"] {
-    if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)} $line -> value]} {
-      set default $value
-    } elseif {[regexp {^\s*cell\s*\(\s*"?([^)"\s]+)"?\s*\)} $line -> cell]} {
-      set pin ""
-      if {$default eq ""} {
-        error "tile_views: $lib describes $cell ahead of its default_max_transition"
-      }
-      dict set cell_defaults $cell $default
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^)"\s]+)"?\s*\)} $line -> pin]} {
-    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> value]} {
-      dict set pin_limits $cell/$pin $value
-    }
-  }
+  lappend corner_libs [string map [list _SS_ _${corner}_] $lib]
 }
-set input_limits {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set limit ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    set key $master/[[$iterm getMTerm] getName]
-    if {[dict exists $pin_limits $key]} {
-      set value [dict get $pin_limits $key]
-    } elseif {[dict exists $cell_defaults $master]} {
-      set value [dict get $cell_defaults $master]
-    } else {
-      error "tile_views: [$bterm getName] drives $master, which no Liberty of $corner describes"
-    }
-    if {$limit eq "" || $value < $limit} {
-      set limit $value
-    }
-  }
-  if {$limit ne ""} {
-    dict set input_limits [$bterm getName] $limit
-  }
-}
-set file [open $out/fbc_tile_$corner.lib]
-set lines [split [read $file] "\n"]
-close $file
-set pin ""
-set written {}
-set given 0
-foreach line $lines {
-  lappend written $line
-  if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{\s*$} $line -> indent name]} {
-    set pin $name
-  } elseif {$pin ne "" && [regexp {^(\s*)direction\s*:\s*input;\s*$} $line -> indent]} {
-    if {[dict exists $input_limits $pin]} {
-      lappend written "${indent}max_transition : [dict get $input_limits $pin];"
-      incr given
-    }
-    set pin ""
-  } else {
-    set pin ""
-  }
-}
-if {$given != [dict size $input_limits]} {
-  error "tile_views: gave $given of [dict size $input_limits] driven inputs a transition limit"
-}
-set file [open $out/fbc_tile_$corner.lib w]
-puts -nonewline $file [join $written "\n"]
-close $file
-set values [lsort -unique [dict values $input_limits]]
-puts "tile_views: $given inputs limited to [join $values {, }] ps"
+limit_view_inputs $out/fbc_tile_$corner.lib $corner_libs
 puts "tile_views: wrote $out/fbc_tile_$corner.lib"
 
 # Write the abstract once, with every layer the tile uses blocked over its area
