@@ -148,7 +148,7 @@ fbc_tile_views_env := SETTINGS=flow/tile/settings.tcl VIEW_ODB=$(fbc_tile_views_
   VIEW_SPEF=$(fbc_tile_views_spef) VIEW_DIR=build/fbc_tile/views
 
 build/fbc_tile/views_source.stamp: $(fbc_tile_views_odb) FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(fbc_tile_views_spef) flow/tile_views.tcl flow/view_limits.tcl flow/kit.tcl flow/tile/settings.tcl \
+	@$(PYTHON) flow/stamp.py $@ $< $(fbc_tile_views_spef) flow/tile_views.tcl flow/kit.tcl flow/tile/settings.tcl \
 	  flow/constraints/fbc_tile_func.sdc
 
 build/fbc_tile/views/fbc_tile.lef: build/fbc_tile/views_source.stamp
@@ -258,7 +258,7 @@ top_handoff_env := SETTINGS=flow/top/settings.tcl VIEW_ODB=build/fbc_top/6_final
   VIEW_SPEF=build/fbc_top/6_final.spef VIEW_DIR=$(handoff)/fbc_top VIEW_WORK=$(handoff_work)
 
 $(handoff)/fbc_top/fbc_top_%.lib: build/fbc_top/6_final.odb build/fbc_top/6_final.spef \
-  build/fbc_tile/views/fbc_tile_%.lib build/kit/fakeregfile_128x64.lib flow/top/views.tcl flow/view_limits.tcl flow/kit.tcl \
+  build/fbc_tile/views/fbc_tile_%.lib build/kit/fakeregfile_128x64.lib flow/top/views.tcl flow/kit.tcl \
   flow/load.tcl flow/top/settings.tcl flow/constraints/fbc_top_func.sdc
 	@mkdir -p $(@D) $(handoff_work)
 	CORNER=$* $(top_handoff_env) $(OPENROAD_BACKEND) flow/top/views.tcl 2>&1 | tee $(handoff_work)/fbc_top_views_$*.log

@@ -748,10 +748,7 @@ the same corner.
    * - ``fbc_top_SS.lib``, ``fbc_top_TT.lib``, ``fbc_top_FF.lib`` and the
        tile's three
      - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-       0 C), in the ``func`` mode. Their arcs are taken without an input
-       edge. Each driven input carries the transition limit of the cells
-       that it drives inside the level (320 ps), so that the level above
-       repairs and checks the edge that it delivers
+       0 C), in the ``func`` mode
    * - ``fbc_top.v``, ``fbc_tile.v``
      - routed netlists, without fillers and taps
    * - ``fbc_top.spef``, ``fbc_tile.spef``

@@ -2,7 +2,6 @@
 
 source $::env(SETTINGS)
 source flow/kit.tcl
-source flow/view_limits.tcl
 set corner $::env(CORNER)
 set odb $::env(VIEW_ODB)
 set spef $::env(VIEW_SPEF)
@@ -55,15 +54,6 @@ if {$spef ne ""} {
 }
 
 write_timing_model -library_name fbc_tile_$corner -cell_name $design $out/fbc_tile_$corner.lib
-
-# Give each driven input the transition limit of the cells that it drives
-# inside the tile (release-6's top, without it: up to 724.8 ps at SS against
-# their 320 ps)
-set corner_libs {}
-foreach lib $kit_libs {
-  lappend corner_libs [string map [list _SS_ _${corner}_] $lib]
-}
-limit_view_inputs $out/fbc_tile_$corner.lib $corner_libs
 puts "tile_views: wrote $out/fbc_tile_$corner.lib"
 
 # Write the abstract once, with every layer the tile uses blocked over its area

@@ -27,9 +27,8 @@ fbc_top-pins: build/fbc_top/2_4_pins.odb
 fbc_top-place: build/fbc_top/3_place.odb build/fbc_top/3_place.png
 
 # Synthesis with the tile and the SRAMs as black boxes from their Liberty. Only the
-# tile's pins enter synthesis, so it follows the abstract. The floorplan and
-# placement repair against the tile's slow view, and the clock tree and later
-# stages time both views. The design file lists the bench runs
+# tile's pins enter synthesis and the floorplan, so those stages follow its abstract,
+# and its timing views enter at the clock tree. The design file lists the bench runs
 # too, so synthesis follows the RTL files that it names rather than the file itself.
 tile_timing := $(tile_views)/fbc_tile_SS.lib $(tile_views)/fbc_tile_FF.lib
 build/fbc_top/synth.stamp: $(tile_views)/fbc_tile.lef build/kit/fakeregfile_128x64.lib FORCE
@@ -43,8 +42,7 @@ build/fbc_top/1_synth.v: build/fbc_top/synth.stamp
 
 # Floorplan and scan flops, power grid, then pins between the straps
 build/fbc_top/floorplan.stamp: build/fbc_top/1_synth.v FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/scan_swap.py flow/kit.tcl flow/load.tcl $(top_own) $(tile_views)/fbc_tile.lef \
-	  $(tile_views)/fbc_tile_SS.lib
+	@$(PYTHON) flow/stamp.py $@ $< flow/scan_swap.py flow/kit.tcl flow/load.tcl $(top_own) $(tile_views)/fbc_tile.lef
 
 build/fbc_top/2_2_scan.odb: build/fbc_top/floorplan.stamp
 	$(top_env) $(OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(top_logs)/2_1_floorplan.log

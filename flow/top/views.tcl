@@ -3,7 +3,6 @@
 source $::env(SETTINGS)
 source flow/kit.tcl
 source flow/load.tcl
-source flow/view_limits.tcl
 set corner $::env(CORNER)
 set odb $::env(VIEW_ODB)
 set spef $::env(VIEW_SPEF)
@@ -86,7 +85,6 @@ write_timing_model -library_name fbc_top_$corner -cell_name $design $out/fbc_top
 if {![file size $out/fbc_top_$corner.lib]} {
   error "views: $out/fbc_top_$corner.lib is empty"
 }
-limit_view_inputs $out/fbc_top_$corner.lib $libs
 puts "views: wrote $out/fbc_top_$corner.lib"
 
 # Write the abstract once, with every layer the top uses blocked over its area

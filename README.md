@@ -211,8 +211,7 @@ input:
   the SRAMs as black boxes
 * abstracts (`fbc_top.lef`, `fbc_tile.lef`)
 * Liberty of each level at SS, TT and FF in the `func` mode, one corner an
-  OpenROAD session (`fbc_top_SS.lib` and so on), each driven input with the
-  transition limit of the cells that it drives (`flow/view_limits.tcl`)
+  OpenROAD session (`fbc_top_SS.lib` and so on)
 * routed netlists (`fbc_top.v`, `fbc_tile.v`)
 * SPEF, one a level: the ASAP7 kit has a single extraction rule set, so the
   same parasitics serve SS, TT and FF
